@@ -44,7 +44,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-proc port_budget {pattern delay} {
+proc port_budget {pattern input_delay output_delay} {
   upvar outside outside
   set inputs [get_ports -quiet -filter "direction == input" $pattern]
   set outputs [get_ports -quiet -filter "direction == output" $pattern]
@@ -52,24 +52,29 @@ proc port_budget {pattern delay} {
     error "no port matches $pattern"
   }
   if {[llength $inputs]} {
-    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -max $input_delay $inputs
     set_input_delay {*}$outside -min 0 $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -max $output_delay $outputs
     set_output_delay {*}$outside -min 0 $outputs
   }
 }
 
-port_budget mac_* 500
-port_budget iq_* 350
-port_budget hub_* 350
-port_budget sym_* 350
-port_budget cap_* 650
+# second set of budgets, from flat timing of the array with extracted
+# parasitics at both levels (plan, section Port budgets): the worst time that
+# the top took outside any of the eight lanes, plus 10 ps, rounded up to 10 ps
+#           group  input  output
+port_budget mac_*  560    490
+port_budget iq_*   200    640
+port_budget hub_*  320    160
+port_budget sym_*  240    240
+port_budget cap_*  710    640
 
 # scan ports
-# in mission mode the scan pins keep the budget of the other south-edge ports
-port_budget scan_* [dict get {func 350 shift 2000} $mode]
+# in mission mode the scan pins keep the first budget of the other south-edge ports
+set scan_budget [dict get {func 350 shift 2000} $mode]
+port_budget scan_* $scan_budget $scan_budget
 
 # reset
 # rst_n is asynchronous and enters only the reset synchronizer, so its wire is bounded to 1 ns instead of a budget

@@ -111,9 +111,13 @@ marked "not yet run" has not been made.
        tree, which need 47 to 100 ps.
      - medium
      - Lane budgets raised to 0.50 ns and 0.65 ns, leaving the top at least
-       0.1 ns.
-     - Not yet run. Flat timing budget table, every port group in all eight
-       lanes.
+       0.1 ns. Flat timing then showed the top taking 0.546 ns on ``mac_*``
+       inputs and 0.690 ns on ``cap_*`` inputs at ``u_lane0``, and the second
+       set of lane budgets covers these with 10 ps to spare (0.56 ns and
+       0.71 ns).
+     - Flat timing budget table, every port group in all eight lanes, run on
+       lane-r5 in top-r2 with the first set. The second set is judged by the
+       same table on the next pair of routed runs.
    * - R10
      - Sixteen two-entry IQ station slices alone need about 12,000 cells, so
        the top lands near 16,000 cells against the estimate of 14,000.

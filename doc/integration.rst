@@ -168,8 +168,9 @@ to drive 10 fF.
      - scan clock
      - 2.0 ns
 
-The lanes are timed inside the block against budgets of their own, which
-leave the strip at least 0.1 ns on every port. The budget table gives every
+The lanes are timed inside the block against budgets of their own. They
+were set a second time from flat timing, so that each covers the longest time
+that the strip takes outside any of the eight lanes, with 10 ps to spare. The budget table gives every
 port group's budget against its slack in flat timing with extracted
 parasitics, in each of the eight lanes. It is produced by the flat timing run
 of the assembled block (``make budget-table``) and is kept in the budget

@@ -400,40 +400,48 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the registers. The top's are the
-specification's, in func mode. A lane budget leaves the top at least 0.1 ns
-beyond the top's own budget, for its port buffer and for the 5% derate on the
-top's part of the clock tree, which the lane's own run never sees. The lane
-budget is set once before hardening and once more from flat timing with
-extracted parasitics across both levels.
+specification's, in func mode. The first lane budgets left the top at least
+0.1 ns beyond the top's own budget, for its port buffer and for the 5% derate
+on the top's part of the clock tree, which the lane's own run never sees.
+The second and final set comes from flat timing of the array with extracted
+parasitics at both levels (lane-r5 in top-r2, ``doc/budget_table.rst``). For
+each group and direction it is the longest time that the top took outside
+any of the eight lanes, found as the lane budget less the difference between
+flat and lane slack, plus 10 ps, rounded up to 10 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - top budget
-     - lane budget
-     - left to the top
-     - left inside the lane
+     - first lane budget
+     - time the top took, worst lane
+     - lane budget, input and output
    * - ``mac_*``
      - 0.40 ns
      - 0.50 ns
-     - 0.10 ns
-     - 0.47 ns
+     - 0.546 ns in (``u_lane1``), 0.476 ns out
+     - 0.56 ns, 0.49 ns
    * - ``iq_*``
      - 0.50 ns to the station register
      - 0.35 ns
-     - one station register and the wire below the lane
-     - 0.62 ns
-   * - ``hub_*``, ``sym_*``
+     - 0.190 ns in, 0.622 ns out (``u_lane2``)
+     - 0.20 ns, 0.64 ns
+   * - ``hub_*``
      - none, inside the array
      - 0.35 ns
-     - one station register and the wire below the lane
-     - 0.62 ns
+     - 0.303 ns in, 0.145 ns out
+     - 0.32 ns, 0.16 ns
+   * - ``sym_*``
+     - none, inside the array
+     - 0.35 ns
+     - 0.225 ns in
+     - 0.24 ns
    * - ``cap_*``
      - 0.55 ns
      - 0.65 ns
-     - 0.10 ns
-     - 0.32 ns
+     - 0.690 ns in (``u_lane0``), 0.624 ns out
+     - 0.71 ns, 0.64 ns
    * - ``reg_*``
      - 2.0 ns on ``ctrl_clk``
      - no lane port
@@ -443,20 +451,21 @@ extracted parasitics across both levels.
      - 2.0 ns of 10 ns
      - 2.0 ns of 10 ns
      -
-     -
+     - 2.0 ns of 10 ns
 
 The time left inside the lane is the period less the budget and the 30 ps of
-setup uncertainty. The ``iq_*``, ``hub_*`` and ``sym_*`` ports face a station
-register in the strip a few micrometres away, so 0.35 ns leaves the top more
-than 0.1 ns after that register's own timing.
+setup uncertainty. The ``iq_out`` ports of the middle lanes cross the most
+wire to their station registers, so their outputs take the largest share of
+the change, while the ``iq_in``, ``hub`` and ``sym`` inputs give time back
+to the lane.
 
 The capture bus sets the end lanes' budget. At ``u_lane0`` the source sits at
 the far west end, 0.55 ns outside the die, and the top adds its port buffer,
-the short wire to the lane pin and its clock derate, within 0.10 ns. That
-gives 0.65 ns at the lane pin and leaves 1.000 - 0.650 - 0.030 = 0.320 ns for
-the path from the west pin to the capture register in the centre column,
-between 112 and 142 um, since the table at the west end moves the column
-east of the middle.
+the short wire to the lane pin and its clock derate. The first set allowed
+0.10 ns for these and the top took 0.14 ns, so the second set gives 0.71 ns
+at the lane pin and leaves 1.000 - 0.710 - 0.030 = 0.260 ns for the path from
+the west pin to the capture register in the centre column, between 112 and
+142 um, since the table at the west end moves the column east of the middle.
 ``u_lane7`` mirrors this on the output side, where the path is shorter.
 Between lanes a hop runs from one column to the next, one lane pitch of about
 236 um, and needs about 0.25 ns.

@@ -36,7 +36,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released by the lane's two-stage synchronizer"
 
-# lane port budgets, counted from the mean clock arrival
+# lane port budgets, counted from the mean clock arrival: the second set, from
+# flat timing of the array (constraints/fhl_lane.sdc gives the same figures)
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.35]
@@ -46,15 +47,36 @@ load_ff = 10
 
 [[timing.port]]
 name = "mac_*"
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.49]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "iq_*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.64]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "hub_*"
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.16]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "sym_*"
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cap_*"
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.71]
+output_ns = [0.0, 0.64]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
