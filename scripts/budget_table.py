@@ -13,11 +13,12 @@ class Miss(Exception):
 
 
 def budgets(sdc):
+    """Input and output budgets of each group, from lines 'port_budget GROUP_* INPUT OUTPUT'."""
     found = {}
     for line in sdc.read_text().splitlines():
-        match = re.fullmatch(r"\s*port_budget\s+(\w+)_\*\s+(\d+(?:\.\d+)?)\s*", line)
+        match = re.fullmatch(r"\s*port_budget\s+(\w+)_\*\s+(\d+(?:\.\d+)?)\s+(\d+(?:\.\d+)?)\s*", line)
         if match:
-            found[match[1]] = float(match[2])
+            found[match[1]] = {"input": float(match[2]), "output": float(match[3])}
     missing = [group for group in GROUPS if group not in found]
     if missing:
         raise Miss(f"{sdc} gives no budget for {', '.join(missing)}")
@@ -72,7 +73,7 @@ def main():
                     flat_setup, start, end = worst_slack(args.flat_slow / "boundary" / f"{boundary}.max.json")
                     flat_hold_slow = worst_slack(args.flat_slow / "boundary" / f"{boundary}.min.json")[0]
                     flat_hold_fast = worst_slack(args.flat_fast / "boundary" / f"{boundary}.min.json")[0]
-                    rows.append([lane, group, direction, budget[group], lane_setup, flat_setup,
+                    rows.append([lane, group, direction, budget[group][direction], lane_setup, flat_setup,
                                  flat_setup - lane_setup, lane_hold, flat_hold_slow, flat_hold_fast])
                     if flat_setup < 0:
                         misses.append(f"{lane} {group} {direction}s: flat setup at SS {flat_setup:.1f} ps, "
@@ -98,13 +99,13 @@ def main():
         "================================",
         "",
         "Every port group of the lane is listed for each instance in the array. The budget is the external delay",
-        "that the lane's constraints give the group. The lane figures are the worst slacks of the lane timed alone",
-        "against that budget with its own parasitics. The flat figures are the worst slacks of paths through the",
-        "instance's pins of the group when both levels are timed together against the top's constraints, each lane",
-        "with its parasitics under its instance. The difference is the flat setup slack less the lane's, so a",
-        "negative difference marks a boundary where the top takes more than the budget leaves it. The two worst",
-        "paths need not pass the same pin. Setup is at SS and hold at SS and FF, in functional mode, and all",
-        "figures are in ps.",
+        "that the lane's constraints give the group in that direction. The lane figures are the worst slacks of",
+        "the lane timed alone against that budget with its own parasitics. The flat figures are the worst slacks of",
+        "paths through the instance's pins of the group when both levels are timed together against the top's",
+        "constraints, each lane with its parasitics under its instance. The difference is the flat setup slack less",
+        "the lane's, so a negative difference marks a boundary where the top takes more than the budget leaves it.",
+        "The two worst paths need not pass the same pin. Setup is at SS and hold at SS and FF, in functional mode,",
+        "and all figures are in ps.",
         "",
         rule,
         line(headers),
