@@ -38,10 +38,11 @@ reason = "core reset, asserted asynchronously and released by the lane's two-sta
 
 # lane port budgets, counted from the mean clock arrival: the second set, from
 # flat timing of the array (constraints/fhl_lane.sdc gives the same figures)
+# the entry for every port is the loosest of the groups' budgets, since a named entry can only tighten it
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.16]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
