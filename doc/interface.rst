@@ -632,12 +632,19 @@ waits for its PRBs, holding the egress, until the symbol's IQ ends.
 
 A symbol's table walk starts in the cycle after its first beat is in the
 input register, and reads one entry a cycle when the port is free. The
-U-plane builder starts a message as soon as the first PRB of its section
-is in the compressed PRB register and its table entry has been read. With the egress idle, no C-plane message
-waiting and ``mac_tx_ready`` high, the first beat of that message is on
-``mac_tx_data`` E_DL = 3 cycles after the PRB entered the register. A lane
-port beat transferred in cycle t therefore starts its message in cycle
-t + 1 + L_DL + E_DL when it is the second beat of a section's first PRB.
+U-plane builder starts a message as soon as the first PRB of its section is
+in the compressed PRB register and its table entry has been read. With the
+egress idle, no C-plane message waiting or C-plane walk under way, no table
+access from the register port and ``mac_tx_ready`` high, the first beat of
+a symbol's first message is on ``mac_tx_data`` E_DL = 3 cycles after the
+PRB entered the register when the section stands at table entry 0, 1 or 2.
+A section at a later entry e is found e - 2 cycles after its PRB is ready,
+and its first beat comes that much later. A lane port beat transferred in
+cycle t therefore starts its message in cycle
+t + 1 + L_DL + E_DL + max(0, e - 2) when it is the second beat of the first
+PRB of the symbol's first section, at entry e. A table that keeps each
+symbol's first downlink section among its first three entries gives every
+symbol the same figure.
 
 The egress arbiter switches only between whole messages, and gives a waiting
 C-plane message the egress at the next message boundary ahead of U-plane

@@ -91,7 +91,7 @@ the compressor latency constant under ``mac_tx`` back-pressure.
    * - input register to compressed PRB register (``L_DL``)
      - 6, against a limit of 8
    * - compressed PRB register to the first ``mac_tx`` beat (``E_DL``)
-     - 3
+     - 3 for a section at table entry 0 to 2, one more for each later entry
    * - ``mac_rx`` to the bank write, through parser, decompressor and queue
        (``D``)
      - 16

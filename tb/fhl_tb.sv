@@ -49,6 +49,11 @@ module fhl_tb;
   localparam int STROBE_LAG_MIN = 2;
   localparam int STROBE_LAG_MAX = 40;
 
+  // latency samples stay clear of C-plane walks and of table accesses from the register port. an access
+  // abandoned by ctrl_rst_n can still reach the table after its request has dropped.
+  localparam int WALK_SETTLE = 16;
+  localparam int TABLE_SETTLE = 32;
+
   // clocks and resets
 
   logic core_clk = 1'b0;
@@ -194,6 +199,9 @@ module fhl_tb;
   // stream drivers and sinks
   rx_job         rx_queue[LANES][$];
   rx_job         rx_current[LANES];
+  rx_job         rx_ended[LANES];
+  bit            rx_taken_before[LANES];
+  int            rx_skid_beats[LANES];
   int            rx_idle_percent[LANES];
   longint        rx_last_end[LANES];
   iq_job         iq_queue[LANES][$];
@@ -216,6 +224,8 @@ module fhl_tb;
   longint        tx_valid_since[LANES];
   longint        tx_last_end[LANES];
   longint        tx_ready_low_last[LANES];
+  longint        tx_cplane_end[LANES];
+  longint        table_request_last[LANES];
   bit            tx_prev_valid[LANES];
   bit            tx_prev_ready[LANES];
   bit            tx_prev_last[LANES];
@@ -231,6 +241,7 @@ module fhl_tb;
   longint        out_next_symbol[LANES];
   bit            out_mapped[LANES];
   longint        out_first_cycle[LANES];
+  longint        out_offered[LANES];
   longint        out_prb_cycle[LANES][GRID_PRBS];
   bit [191:0]    out_first_half[LANES];
   bit            out_slow[LANES];
@@ -242,6 +253,7 @@ module fhl_tb;
   prb_log        dl_log[LANES][longint];
   prb_log        ul_log[LANES][longint];
   int            latency_samples[LANES][$];
+  int            latency_entries[int];
 
   // capture bus
   bit            cap_hist_valid[16];
@@ -377,6 +389,13 @@ module fhl_tb;
     core_low_at_ctrl <= rst_n ? 0 : core_low_at_ctrl + 1;
   end
 
+  // last core cycle with a request open for a lane's section table
+  always @(posedge core_clk) begin
+    if (reg_bus.req === 1'b1 && reg_bus.addr[13] && reg_bus.addr[9]) begin
+      table_request_last[reg_bus.addr[12:10]] <= cycle;
+    end
+  end
+
   // capture bus
 
   always @(posedge core_clk) begin
@@ -428,6 +447,16 @@ module fhl_tb;
     bit [127:0] data;
     int remaining;
     transferred = mac_rx_valid[lane] && mac_rx_ready[lane] === 1'b1;
+
+    // mac_rx_ready falls in the cycle after a beat that the parser could not take, which then waits in its skid entry
+    if (rst_n && rx_ended[lane] != null && mac_rx_ready[lane] === 1'b0) begin
+      rx_ended[lane].last_skidded = 1;
+    end
+    if (rst_n && rx_taken_before[lane] && mac_rx_ready[lane] === 1'b0) begin
+      rx_skid_beats[lane]++;
+    end
+    rx_taken_before[lane] = transferred;
+    rx_ended[lane] = null;
     if (!rst_n) begin
       rx_current[lane] = null;
       mac_rx_valid[lane] <= 1'b0;
@@ -457,6 +486,7 @@ module fhl_tb;
           job.info.end_cycle = cycle;
           ul[lane].frame_sent(job.info);
         end
+        rx_ended[lane] = job;
         rx_current[lane] = null;
         rx_last_end[lane] = cycle;
       end
@@ -623,11 +653,45 @@ module fhl_tb;
                    hex_bytes(expected.bytes, at, 12), received.bytes.size(), hex_bytes(received.bytes, at, 12)));
   endtask
 
+  // sections after the first three entries are found one cycle an entry later
+  function automatic int downlink_latency(int entry);
+    return DL_END_TO_END + (entry > 2 ? entry - 2 : 0);
+  endfunction
+
+  // conditions of the fixed downlink latency
+  // strobes are known only to a window, so a C-plane walk is taken to last from the latest possible strobe,
+  // or from the last C-plane message, for four cycles an entry and WALK_SETTLE more
+  function automatic bit latency_conditions(int lane, iq_job job, tx_message received);
+    longint newest;
+    longint walk_from;
+    longint walk_span;
+    if (!job.probe || job.idle_before < 20 || job.second_cycles.size() == 0 || job.second_cycles[0] != job.first_cycle + 1) begin
+      return 0;
+    end
+    if (received.previous_end >= job.first_cycle || received.first_cycle <= job.first_cycle) begin
+      return 0;
+    end
+    if (received.ready_low >= job.first_cycle || received.table_request + TABLE_SETTLE >= job.first_cycle) begin
+      return 0;
+    end
+    if (calibrating && !timer_known) begin
+      return 0;
+    end
+    walk_from = received.cplane_end;
+    newest = latest_strobe(received.first_cycle);
+    if (newest >= 0 && strobe_late(newest) > walk_from) begin
+      walk_from = strobe_late(newest);
+    end
+    walk_span = 4 * dl[lane].walk_length() + WALK_SETTLE;
+    return walk_from + walk_span < job.first_cycle;
+  endfunction
+
   task automatic match_uplane(int lane);
     expected_message expected;
     tx_message received;
     iq_job job;
     int latency;
+    int wanted;
     while (uplane_received[lane].size() > 0 && dl[lane].uplane.size() > 0) begin
       expected = dl[lane].uplane.pop_front();
       received = uplane_received[lane].pop_front();
@@ -640,15 +704,19 @@ module fhl_tb;
       end
       if (expected.first_prb == 0 && iq_jobs_by_id.exists(expected.job)) begin
         job = iq_jobs_by_id[expected.job];
-        if (job.probe && job.idle_before >= 20 && job.second_cycles.size() > 0
-            && job.second_cycles[0] == job.first_cycle + 1
-            && tx_ready_low_last[lane] < job.first_cycle
-            && received.previous_end < job.first_cycle && received.first_cycle > job.first_cycle) begin
+        if (latency_conditions(lane, job, received)) begin
           latency = int'(received.first_cycle - job.second_cycles[0]);
-          latency_samples[lane].push_back(latency);
-          if (latency != DL_END_TO_END) begin
-            fail($sformatf("lane %0d: downlink latency %0d cycles from iq_in to the first mac_tx beat, expected %0d (section at table entry %0d)",
-                           lane, latency, DL_END_TO_END, expected.section));
+          wanted = downlink_latency(expected.section);
+          if (!latency_entries.exists(expected.section)) begin
+            latency_entries[expected.section] = 0;
+          end
+          latency_entries[expected.section]++;
+          if (expected.section <= 2) begin
+            latency_samples[lane].push_back(latency);
+          end
+          if (latency != wanted) begin
+            fail($sformatf("lane %0d: downlink latency %0d cycles from iq_in to the first mac_tx beat, expected %0d (symbol %0d, first section at table entry %0d)",
+                           lane, latency, wanted, expected.symbol_index, expected.section));
           end
         end
       end
@@ -690,6 +758,7 @@ module fhl_tb;
         fail($sformatf("lane %0d: %0d cycles without a beat inside a C-plane message", lane, message.gaps));
       end
       cplane_starts[lane].push_back(message.first_cycle);
+      tx_cplane_end[lane] = message.end_cycle;
       match_cplane(lane, message);
     end else if (message.bytes[type_at] == 8'h00) begin
       uplane_gaps += message.gaps;
@@ -741,6 +810,9 @@ module fhl_tb;
           tx_partial[lane] = new();
           tx_partial[lane].first_cycle = tx_valid_since[lane];
           tx_partial[lane].previous_end = tx_last_end[lane];
+          tx_partial[lane].cplane_end = tx_cplane_end[lane];
+          tx_partial[lane].ready_low = tx_ready_low_last[lane];
+          tx_partial[lane].table_request = table_request_last[lane];
         end
         count = last ? 16 - int'(empty) : 16;
         for (int i = 0; i < count; i++) begin
@@ -808,6 +880,7 @@ module fhl_tb;
     if (!rst_n) begin
       out_active[lane] = 0;
       out_prev_valid[lane] = 0;
+      out_offered[lane] = -1;
     end else begin
       if (iq_out_valid[lane] !== 1'b0 && iq_out_valid[lane] !== 1'b1 && after_release >= 3) begin
         fail($sformatf("lane %0d: iq_out_valid unknown", lane));
@@ -820,12 +893,17 @@ module fhl_tb;
       if (out_active[lane] && !ready) begin
         out_slow[lane] = 1;
       end
+
+      // a readout starts when its first beat is offered, whatever iq_out_ready does
+      if (valid && !out_active[lane] && out_offered[lane] < 0) begin
+        out_offered[lane] = cycle;
+      end
       if (valid && ready) begin
         if (!out_active[lane]) begin
           out_active[lane] = 1;
           out_beat[lane] = 0;
           out_first_cycle[lane] = cycle;
-          out_slow[lane] = 0;
+          out_slow[lane] = out_offered[lane] < cycle;
           if (!out_mapped[lane]) begin
             out_mapped[lane] = 1;
             if (timer_known && cycle >= strobe_lo + read_delay[lane]) begin
@@ -843,15 +921,15 @@ module fhl_tb;
           out_next_symbol[lane] = out_symbol[lane] + 1;
           if (timer_known) begin
             expected_start = strobe_early(out_symbol[lane] + 1) + read_delay[lane];
-            if (cycle <= expected_start) begin
+            if (out_offered[lane] <= expected_start) begin
               fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d, before UL_READ_DELAY after its strobe (%0d)",
-                             lane, out_symbol[lane], cycle, expected_start));
+                             lane, out_symbol[lane], out_offered[lane], expected_start));
             end
             if (ul[lane].readout_last.exists(out_symbol[lane] - 1) && !ul[lane].readout_slow[out_symbol[lane] - 1]
                 && ul[lane].readout_last[out_symbol[lane] - 1] + 40 < expected_start
-                && cycle > strobe_late(out_symbol[lane] + 1) + read_delay[lane] + 24) begin
+                && out_offered[lane] > strobe_late(out_symbol[lane] + 1) + read_delay[lane] + 24) begin
               fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d, more than 24 cycles after UL_READ_DELAY past its strobe (%0d)",
-                             lane, out_symbol[lane], cycle, strobe_late(out_symbol[lane] + 1) + read_delay[lane]));
+                             lane, out_symbol[lane], out_offered[lane], strobe_late(out_symbol[lane] + 1) + read_delay[lane]));
             end
           end
           ul[lane].readout_started(out_symbol[lane], cycle, 0);
@@ -883,6 +961,7 @@ module fhl_tb;
         end
         if (last || out_beat[lane] == READOUT_BEATS - 1) begin
           out_active[lane] = 0;
+          out_offered[lane] = -1;
           ul[lane].readout_ended(out_symbol[lane], cycle);
           ul[lane].readout_slow[out_symbol[lane]] = out_slow[lane];
           if (!out_slow[lane] && cycle - out_first_cycle[lane] != READOUT_BEATS - 1) begin
@@ -1560,6 +1639,7 @@ module fhl_tb;
       iq_last_valid[lane] = 0;
       tx_last_end[lane] = -100;
       tx_ready_low_last[lane] = -100;
+      tx_cplane_end[lane] = -1000;
       tx_uplane_after_strobe[lane] = 0;
     end
   endtask
@@ -2043,6 +2123,8 @@ module fhl_tb;
     for (int e = 0; e < 16; e++) begin
       entries.push_back(section(0, 400 + e, rng.below(200), 32, 5, 1));
     end
+    // strobe 6 comes while the held walk of symbol 5 is still under way, and must wait for it
+    entries.push_back(section(0, 416, rng.below(200), 32, 6, 1));
     version_a = entries[7];
     version_a.section_id = 12'h111;
     version_a.beam_id = 11'h0AA;
@@ -2234,9 +2316,10 @@ module fhl_tb;
       send_frame(lane, good_frame(lane, symbol_index, 0, 40), start);
       send_frame(lane, frame_from(lane, symbol_index, header_for(symbol_index, 150, GRID_PRBS), GRID_PRBS, 0, 0, 1), start);
       send_frame(lane, good_frame(lane, symbol_index, 341, 2), start);
-      for (int i = 0; i < 3; i++) begin
+      // the last symbolId is the current symbol plus 16
+      for (int i = 0; i < 4; i++) begin
         header = header_for(symbol_index, 40 + 10 * i, 10);
-        header.symbol_id = i == 0 ? 14 : (i == 1 ? 15 : 63);
+        header.symbol_id = i == 0 ? 14 : (i == 1 ? 15 : (i == 2 ? 63 : 6'(16 + symbol_index % SYMBOLS_PER_SLOT)));
         send_frame(lane, frame_from(lane, symbol_index, header, 10, 0, 0, 1), start);
       end
       for (int i = 0; i < 6; i++) begin
@@ -2358,6 +2441,9 @@ module fhl_tb;
 
   // readouts slower than the symbol period, stopped before two readouts wait at once
   task automatic test_readout_hold();
+    rx_job cut_frames[$];
+    rx_job job;
+    int skidded;
     basic_lanes(120, 3, 0);
     for (int lane = 0; lane < LANES; lane++) begin
       set_read_delay(lane, 100);
@@ -2372,6 +2458,22 @@ module fhl_tb;
         send_frame(lane, good_frame(lane, symbol_index, 40, 40), strobe_late(symbol_index) + 40);
         send_frame(lane, good_frame(lane, symbol_index, 150, 30), strobe_late(symbol_index) + 700);
         send_frame(lane, good_frame(lane, symbol_index, 180, 30), strobe_late(symbol_index) + 700);
+        // a frame of the symbol being read out slowly, every second PRB of which is already valid
+        if (symbol_index >= 1 && lane < 4) begin
+          for (int prb = 255; prb < 267; prb += 2) begin
+            send_frame(lane, good_frame(lane, symbol_index - 1, prb, 1), strobe_late(symbol_index) + 840);
+          end
+          send_frame(lane, good_frame(lane, symbol_index - 1, 254, 13), strobe_late(symbol_index) + 840);
+        end
+        // frames of the symbol being read out slowly, cut inside their last PRB with six bytes in the last beat,
+        // which waits in the parser's skid entry while the beat before it stalls on the write queue
+        if (symbol_index >= 1 && lane < 4) begin
+          for (int size = 4; size <= 8; size += 4) begin
+            job = frame_from(lane, symbol_index - 1, header_for(symbol_index - 1, 80, size), size - 1, 20, 0, 1);
+            send_frame(lane, job, strobe_late(symbol_index) + 980 + 17 * lane);
+            cut_frames.push_back(job);
+          end
+        end
         send_frame(lane, good_frame(lane, symbol_index, 100, 40), strobe_late(symbol_index) + 1060);
         // a frame of the previous symbol that runs across the next strobe
         if (symbol_index >= 1) begin
@@ -2381,6 +2483,14 @@ module fhl_tb;
       end
     end
     end_phase("readout hold", 2, 6000);
+    skidded = 0;
+    foreach (cut_frames[i]) begin
+      skidded += cut_frames[i].last_skidded;
+    end
+    note($sformatf("%0d of %0d cut frames had their last beat wait in the parser's skid entry", skidded, cut_frames.size()));
+    if (skidded == 0) begin
+      fail("no cut frame had its last beat wait in the parser's skid entry, so that case was not reached");
+    end
   endtask
 
   function automatic int section_need(int lane, int symbol);
@@ -2399,6 +2509,7 @@ module fhl_tb;
   task automatic test_downlink_edges();
     section_t entries[$];
     section_t entry;
+    rx_job job;
     int need;
     int count;
     int kind;
@@ -2420,12 +2531,17 @@ module fhl_tb;
         entries.push_back(section(0, 5, 0, 60, 2, 1));
         entries.push_back(section(1, 6, 200, 40, 4, 0));
       end else if (lane == 7) begin
+        // the full section stands at entry 2, the last that the walk finds in time
+        entries.push_back(section(1, 8, 0, 40, 9, 1));
+        entries.push_back(section(0, 9, 0, 50, 1, 1));
         entries.push_back(section(1, 7, 0, GRID_PRBS, 0, 14));
       end else if (lane == 6) begin
-        // sections of later symbols ahead of the one that applies, which the builder must walk past in time
-        for (int i = 0; i < 4; i++) begin
+        // sections of later symbols ahead of the one that applies, so that symbols 0 to 3 start at entry 4
+        // and symbols 4 and 5 at entry 3
+        for (int i = 0; i < 3; i++) begin
           entries.push_back(section(1, 16 * lane + i, 40 * i, 40, 8 + i, 1));
         end
+        entries.push_back(section(1, 16 * lane + 3, 120, 40, 4, 2));
         entries.push_back(section(1, 16 * lane + 4, 0, 60, 0, 4));
         entries.push_back(section(0, 16 * lane + 9, 0, 50, 0, 1));
       end else begin
@@ -2446,6 +2562,13 @@ module fhl_tb;
       end
     end
     start_timer(1000, 1);
+
+    // the readout of symbol 2 starts while iq_out_ready is low
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_hold_start[lane] = strobe_early(3) + 10;
+      out_hold_end[lane] = strobe_late(3) + 150;
+    end
+
     for (int symbol_index = 0; symbol_index < 6; symbol_index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         need = section_need(lane, symbol_index);
@@ -2470,7 +2593,24 @@ module fhl_tb;
           // held in the iq_in station while the lane is disabled, so no latency sample
           iq_queue[lane][$].probe = 0;
         end
-        send_frame(lane, good_frame(lane, symbol_index, 10 * lane, 8), strobe_late(symbol_index) + 60);
+        // symbol 0's frame of 7 PRBs leaves its frame end in the second of the write queue's five entries. after
+        // an idle symbol 1 the same PRBs of the same set come again in symbol 2, which that stale end must not
+        // claim. the gap lets a set wait for a long frame ahead and open before the next header.
+        if (symbol_index != 1) begin
+          job = good_frame(lane, symbol_index, 10 * lane, symbol_index == 0 ? 7 : 8);
+          job.gap_before = 44;
+          send_frame(lane, job, strobe_late(symbol_index) + 60);
+        end
+
+        // frames of all PRBs of the symbol being read out, each still arriving at the next strobe through the
+        // 1,600 bytes after its PRBs, so that the set of the symbol after waits for its end
+        if (symbol_index == 3 || symbol_index == 4) begin
+          send_frame(lane, frame_from(lane, symbol_index - 1, header_for(symbol_index - 1, 0, GRID_PRBS), GRID_PRBS, 1600, 0, 1),
+                     strobe_late(symbol_index) + 500);
+        end
+        if (symbol_index == 5) begin
+          send_frame(lane, good_frame(lane, symbol_index - 1, 0, GRID_PRBS), strobe_late(symbol_index) + 100);
+        end
       end
       if (symbol_index == 3) begin
         // lane 5 takes no IQ while its downlink is disabled
@@ -2486,6 +2626,17 @@ module fhl_tb;
     end_phase("downlink edges", 5, 5000);
     if (tx_uplane_after_strobe[0] == 0) begin
       fail("lane 0: no U-plane message of a symbol was sent after the next strobe, so the case was not reached");
+    end
+
+    // latency samples on both sides of entry 2
+    foreach (latency_entries[entry]) begin
+      note($sformatf("%0d latency samples with the first section at table entry %0d", latency_entries[entry], entry));
+    end
+    if (!latency_entries.exists(3) || !latency_entries.exists(4)) begin
+      fail("no latency sample with the first section at table entry 3 or 4");
+    end
+    if (!latency_entries.exists(0) || !latency_entries.exists(2)) begin
+      fail("no latency sample with the first section at table entry 0 or 2");
     end
   endtask
 
@@ -2828,11 +2979,15 @@ module fhl_tb;
   endtask
 
   task automatic finish_bench();
+    int skid_beats;
+    skid_beats = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       foreach (ul[lane].messages[i]) begin
         fail(ul[lane].messages[i]);
       end
+      skid_beats += rx_skid_beats[lane];
     end
+    note($sformatf("%0d mac_rx beats waited in the parser's skid entry", skid_beats));
     note($sformatf("%0d register accesses, longest %0d ctrl_clk cycles; %0d capture beats checked", master.accesses,
                    master.longest, cap_checked));
     note($sformatf("%0d cycles without a beat inside U-plane messages after an accepted beat", uplane_gaps));
@@ -2868,6 +3023,8 @@ module fhl_tb;
       tx_rng[lane] = new(longint'(seed) * 977 + lane + 301);
       out_rng[lane] = new(longint'(seed) * 977 + lane + 401);
       first_beat_after_start[lane] = -1;
+      table_request_last[lane] = -1000;
+      out_offered[lane] = -1;
       dl[lane] = new();
       ul[lane] = new(lane);
       read_delay[lane] = 32;

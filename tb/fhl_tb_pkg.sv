@@ -31,11 +31,13 @@ package fhl_tb_pkg;
     int                offset;
     int                prbs_done;
     int                gap_before;
+    bit                last_skidded;
 
     function new();
       error = 0;
       not_before = 0;
       measured = 0;
+      last_skidded = 0;
       offset = 0;
       prbs_done = 0;
       gap_before = 0;
@@ -72,12 +74,15 @@ package fhl_tb_pkg;
     endfunction
   endclass
 
-  // received egress message
+  // received egress message, with what the lane's egress and table port had seen before its first beat
   class tx_message;
     bytes_t  bytes;
     longint  first_cycle;
     longint  end_cycle;
     longint  previous_end;
+    longint  cplane_end;
+    longint  ready_low;
+    longint  table_request;
     int      gaps;
 
     function new();
