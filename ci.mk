@@ -1,5 +1,5 @@
 CI_BUILD := build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := lane-function top-function lane-place lane-equiv lane-early lane-floorplan top-synth top-early
 
 SIGNOFF ?= signoff
