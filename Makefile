@@ -211,6 +211,11 @@ timing-top: $(TOP_BUILD)/place.odb
 $(TOP_REPORTS)/place.png: $(TOP_BUILD)/place.odb $(TOP_FLOW)/image.tcl
 	$(call top_stage,IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_FILE=$@ $(VIEWER_RUN),$(TOP_FLOW)/image.tcl,$(TOP_REPORTS)/image.log)
 
+# feed points of the top's IR drop analysis, from the bump points that the power grid stage writes
+.PHONY: power-sources
+power-sources: $(TOP_BUILD)/pdn.odb
+	$(PYTHON_EXE) scripts/power_sources.py $(TOP_REPORTS) signoff/$(TOP).power.toml
+
 .PHONY: cts-top route-top finish-top
 
 cts-top: $(TOP_BUILD)/cts.odb

@@ -29,7 +29,10 @@ set lane_top [expr {[$first_lane yMax] / double($dbu)}]
 # M5 and M6 pairs every 5.4 um over the rows as in the lane, the M6 ones in phase with a pair that fits the band
 # of rows above the lanes. M7 pairs repeat 24 times a lane pitch, so that one pair stands in every channel and end
 # column and ties the M6 pieces there, and the rest land on the lanes' M6 pins. M8 and M9 form the mesh, and the
-# M9 straps are the array's supply pins.
+# M9 straps are the array's supply pins. The drop analysis draws a lane's whole current from its M6 pins at the
+# lane's middle, so the mesh there carries it all. The M7 pairs are drawn tight, and the pair centred in each
+# channel puts one pair astride the middle of every lane, half a lane pitch away. M8 and M9 pairs every 5.4 um keep
+# the 1.0 um that straps wider than 1 um need between them.
 set band_y {}
 foreach row [$block getRows] {
   set y [expr {[[$row getBBox] yMin] / double($dbu)}]
@@ -43,7 +46,8 @@ set m6_pitch 5.4
 set m6_offset [expr {fmod($band_y + 0.1 - $core_y, $m6_pitch)}]
 set m7_width 0.544
 set m7_pitch [expr {round($lane_pitch / 24 * $dbu) / double($dbu)}]
-set m7_pair [expr {$m7_pitch / 2 + $m7_width}]
+set m7_spacing 0.6
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set m7_offset [expr {fmod($channel_x + ($channel - $m7_pair) / 2 - $core_x, $m7_pitch)}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -51,9 +55,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 5.4 -offset 1.25
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 5.4 -offset 1.25
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
