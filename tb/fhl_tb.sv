@@ -270,6 +270,7 @@ module fhl_tb;
   int            after_release = 0;
   longint        core_reset_cycle = -100;
   int            ctrl_low_edges = 0;
+  bit            ctrl_reset_acted = 0;
   int            core_low_at_ctrl = 0;
 
   // register port
@@ -363,30 +364,37 @@ module fhl_tb;
 
   // reg_ack read here was set by the previous ctrl_clk edge. after rst_n falls it may
   // still rise at one of the next four edges, for an access already carried out.
+  // at power-up the read at the first edge was set by no edge and holds the flop's
+  // start value, so reg_ack is judged only after an edge with ctrl_rst_n low.
   always @(posedge ctrl_clk) begin
-    if (ctrl_low_edges >= 1 && reg_bus.ack !== 1'b0) begin
-      fail($sformatf("reg_ack high during ctrl_rst_n (at %0t, address %h)", $realtime, reg_bus.addr));
-    end
-    if (!rst_n && core_low_at_ctrl >= 5 && reg_bus.ack !== 1'b0) begin
-      fail($sformatf("reg_ack high more than four ctrl_clk edges into rst_n (at %0t, address %h)", $realtime, reg_bus.addr));
-    end
-    if (reg_bus.ack === 1'b1) begin
-      if (reg_ack_prev) begin
-        fail("reg_ack high for two cycles");
+    if (ctrl_reset_acted) begin
+      if (ctrl_low_edges >= 1 && reg_bus.ack !== 1'b0) begin
+        fail($sformatf("reg_ack high during ctrl_rst_n (at %0t, address %h)", $realtime, reg_bus.addr));
       end
-      if (!reg_bus.req) begin
-        fail("reg_ack without a request");
+      if (!rst_n && core_low_at_ctrl >= 5 && reg_bus.ack !== 1'b0) begin
+        fail($sformatf("reg_ack high more than four ctrl_clk edges into rst_n (at %0t, address %h)", $realtime, reg_bus.addr));
       end
-      if (!master.open) begin
-        fail("reg_ack for an access that is not open");
+      if (reg_bus.ack === 1'b1) begin
+        if (reg_ack_prev) begin
+          fail("reg_ack high for two cycles");
+        end
+        if (!reg_bus.req) begin
+          fail("reg_ack without a request");
+        end
+        if (!master.open) begin
+          fail("reg_ack for an access that is not open");
+        end
       end
-    end
-    if (reg_bus.ack !== 1'b0 && reg_bus.ack !== 1'b1 && ctrl_rst_n && rst_n && ctrl_low_edges == 0) begin
-      fail("reg_ack unknown");
+      if (reg_bus.ack !== 1'b0 && reg_bus.ack !== 1'b1 && ctrl_rst_n && rst_n && ctrl_low_edges == 0) begin
+        fail("reg_ack unknown");
+      end
     end
     reg_ack_prev <= (reg_bus.ack === 1'b1);
     ctrl_low_edges <= ctrl_rst_n ? 0 : ctrl_low_edges + 1;
     core_low_at_ctrl <= rst_n ? 0 : core_low_at_ctrl + 1;
+    if (!ctrl_rst_n) begin
+      ctrl_reset_acted <= 1;
+    end
   end
 
   // last core cycle with a request open for a lane's section table
