@@ -7,10 +7,8 @@ below is a fault shown with its failing case. R1 to R11 came from the first
 review and R12 to R17 from a second review of the corrected plan. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
-selects them (``+test=NAME``). Ten of the twelve runs pass on the RTL of run
-lane-r5, and ``uplink_errors`` and ``downlink_edges`` still fail on the
-points that the open items list. A check marked "not yet written" does not exist yet, and a run
-marked "not yet run" has not been made.
+selects them (``+test=NAME``). All twelve runs pass on the RTL of run
+lane-r6, and every row's check has been run.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +78,9 @@ marked "not yet run" has not been made.
      - Every clock gate is forced open while its domain is in reset. The
        minimum reset length includes the gate's latch.
      - ``reset_core``, ``reset_ctrl`` and ``reset_sweep`` apply 16 ns
-       resets. The gate simulations from random start states have not yet
-       run. The project's four-state check (``make xprop-check``) finds no
+       resets. Sign-off's gate simulations run every test on both levels'
+       netlists from three random starts and from all ones, and pass. The
+       project's four-state check (``make xprop-check``) finds no
        unknown control output after both resets at 16 ns, on the RTL and on
        the lane's netlist.
    * - R7
@@ -103,8 +102,10 @@ marked "not yet run" has not been made.
      - high
      - Even banks in the west half and odd banks in the east half, with one
        read and one write bus in each half, about 540 wires over any macro.
-     - Not yet run. Global route congestion report of the lane, M6 usage over
-       the macro row.
+     - Global route congestion report of the lane, M6 usage over the macro
+       row. In lane-r6 at most 540 wires cross a macro on M6, 48% of the
+       1,124 tracks that the straps leave free, and global routing has no
+       overflow.
    * - R9
      - Lane budgets of 0.45 ns on ``mac_*`` and 0.60 ns on ``cap_*`` left the
        top 50 ps for its port buffer and the derate on its part of the clock
@@ -117,7 +118,8 @@ marked "not yet run" has not been made.
        0.71 ns).
      - Flat timing budget table, every port group in all eight lanes, run on
        lane-r5 in top-r2 with the first set. The second set is judged by the
-       same table on the next pair of routed runs.
+       same table on lane-r6 in top-r5, where every row has positive flat
+       slack.
    * - R10
      - Sixteen two-entry IQ station slices alone need about 12,000 cells, so
        the top lands near 16,000 cells against the estimate of 14,000.
@@ -125,15 +127,18 @@ marked "not yet run" has not been made.
      - None to the design. Full slices are kept so that every boundary has
        plain valid and ready, and the top's figure is settled at the first
        synthesis.
-     - Not yet run. First synthesis of the top, cell count.
+     - First synthesis of the top, cell count: 23,749 cells in top-r3, over
+       the 16,000 expected (``signoff/pending``).
    * - R11
      - SRAM inputs need 50 ps of hold. A channel register's clock to output at
        FF is 36 to 47 ps, so about 1,180 pins a lane fail hold by 15 to 28 ps.
      - medium
      - SRAM clock pins are taken from the tree about 30 ps ahead of their
        channel registers.
-     - Not yet run. Sign-off hold at FF on the lane, with the hold cells on
-       SRAM inputs counted.
+     - Sign-off hold at FF on the lane, with the hold cells on SRAM inputs
+       counted. Lane-r6 meets hold at FF by 5.4 ps with the SRAM clock pins
+       10 to 26 ps ahead of their channel registers at FF, and 336 of the
+       1,178 SRAM inputs behind a hold cell (``runs/lane-r6.rst``).
    * - R12
      - Symbol period 1,200, ``UL_READ_DELAY`` 100 and ``iq_out`` accepting one
        beat in three. The readout of symbol s takes 1,638 cycles and ends 538
