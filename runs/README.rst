@@ -54,3 +54,36 @@ Area is the standard-cell area in um2.
      - 0, not run
      - 41,584
      -
+   * - `lane-r6 <lane-r6.rst>`_
+     - ``fhl_lane``
+     - 463103b
+     - GDS, whole sign-off run
+     - +49.0
+     - 0
+     - +5.4
+     - 0 over real tracks
+     - 0, 0
+     - 41,063
+     - 6,355
+   * - `top-r3 <top-r3.rst>`_
+     - ``fhl_top``
+     - 463103b
+     - GDS, whole sign-off run stopped in DRC; ir and gatesim failed
+     - +28.3
+     - 0
+     - +8.4 (shift)
+     - 0
+     - 0, 0 on 684 of 3,420 windows
+     - 41,758
+     -
+   * - `top-r4 and r5 <top-r5.rst>`_
+     - ``fhl_top``
+     - 15ae6bf
+     - GDS, power and IR drop; r5 whole sign-off run
+     - +35.8 (flow)
+     - 0
+     - +3.9 (flow, shift)
+     - 0
+     - 0
+     - 42,901
+     -
