@@ -271,7 +271,8 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        # timing repair may also drive a chain through one of the kit's clock inverters (CKINVDC)
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
