@@ -382,7 +382,8 @@ Power grid
        SRAMs to their M4 pins
    * - ``fhl_top``
      - M1 to M7
-     - M7 straps to the lanes' M6 pins, M8 and M9 mesh
+     - M7 pairs (0.544 um, 0.6 um apart) every 9.83 um to the lanes' M6
+       pins, M8 and M9 mesh of 1.6 um pairs every 5.4 um, pins on M9
 
 The current of a lane's cells flows from the bumps through the top's mesh to
 the lane's M6 pins and then through the lane's own grid. The two drops are in
@@ -392,7 +393,11 @@ each bump's current over up to 25 um to the lane pins below, while every cell
 in a lane lies within half a strap pitch (2.7 um) of an M6 pin. The chip feeds the array
 from a bump array above it, with each rail's bumps 50 um apart in both
 directions, and the top's drop is computed with each bump as the M9 strap
-points under a 16 um pad. SRAM power is taken as 3 mW for each 256x128 and
+points under a 16 um pad, one every 1.6 um along each strap. The analysis
+draws a hardened lane's current from its M6 pins at the lane's middle, so
+the top's drop is set by the mesh there. One M7 pair centred in every
+channel puts another astride the middle of every lane, half a lane pitch
+away. SRAM power is taken as 3 mW for each 256x128 and
 1.5 mW for each 256x64 macro, 25.5 mW a lane and 204 mW in the array. The
 logic's power comes from the activity of the testbench workload.
 
