@@ -79,10 +79,10 @@ Area is the standard-cell area in um2.
    * - `top-r4 and r5 <top-r5.rst>`_
      - ``fhl_top``
      - 15ae6bf
-     - GDS, power and IR drop; r5 whole sign-off run
-     - +35.8 (flow)
+     - GDS, r5 whole sign-off run: SIGNOFF PASS
+     - +31.6
      - 0
-     - +3.9 (flow, shift)
+     - +1.8
      - 0
      - 0
      - 42,901

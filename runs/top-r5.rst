@@ -109,3 +109,53 @@ The budget table passes with positive flat slack in all 72 rows (worst setup
 +71.1 ps, hold +13.1 ps). The top checks pass (channels empty, SLVT 3.1% of
 the lane's cells and 2.8% of the top's, port register skew within limits in
 both modes at SS and FF).
+
+Whole sign-off run of top-r5 at commit ea36593, after the lane's own run
+had passed on the same GDS::
+
+   N/A   frozen       the configuration freezes
+   N/A   rebuilt      no [[rebuilt]] view
+   PASS  lock         2 of 2
+   N/A   antenna      the kit has
+   PASS  size         2 of 2
+   PASS  structure    7 of 7
+   PASS  placement    4 of 4
+   PASS  design       14 of 14
+   PASS  crossings    7 of 7
+   PASS  parasitics   3 of 3
+   PASS  electrical   13 of 13
+   PASS  slack        45 of 45
+   PASS  corners      11 of 11
+   PASS  equiv        6 of 6
+   PASS  bench        16 of 16
+   PASS  rtl          6 of 6
+   PASS  grid         7 of 7
+   PASS  coverage     3 of 3
+   PASS  macros       7 of 7
+   PASS  gatesim      24 of 24
+   PASS  power        4 of 4
+   PASS  routing      6 of 6
+   PASS  lvs          7 of 7
+   PASS  mutants      2 of 2
+   PASS  ir           2 of 2
+   PASS  exceptions   3 of 3
+   PASS  clocks       13 of 13
+   PASS  constrained  19 of 19
+   PASS  sdc          23 of 23
+   PASS  drc          3 of 3
+   PASS  levels       1 of 1
+   PASS  goals        5 of 5
+   N/A   faults       no [[fault]] is
+   N/A   record       18 figures were
+   figures: setup_slack_ns=0.031614 hold_slack_ns=0.00177 power_mw=528.35
+   SIGNOFF PASS fhl_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+The worst hold path at FF runs from ``iq_in_data[1202]`` into the station
+register ``u_iq_in_station6.out_data[50]``, +1.8 ps behind two hold cells.
+An earlier whole run failed only its levels check, since the lane's own run
+was being repeated in the same minutes and its folder was empty when the top
+run began; that run also counted the lanes' power as zero in its IR drop
+(0.36%), so its figures are not used. The scan shift simulation passes all
+68 chains of the top's netlist and the four-state check passes at both
+levels.

@@ -1,0 +1,37 @@
+name,figure,value
+fhl_lane,bench_cap_latency_cycles,8
+fhl_lane,bench_cycles,18104
+fhl_lane,bench_dl_latency_cycles,6
+fhl_lane,bench_dl_prb_per_kcycle,500
+fhl_lane,bench_ul_prb_per_kcycle,546
+fhl_lane,cell_area_um2,6354.56
+fhl_lane,core_area_um2,32597.5
+fhl_lane,die_area_um2,33401.6
+fhl_lane,excepted_endpoints,8
+fhl_lane,exceptions,4
+fhl_lane,hold_slack_ns,0.005424
+fhl_lane,max_delays_ns,1
+fhl_lane,period_ns,1
+fhl_lane,power_mw,63.7879
+fhl_lane,setup_slack_ns,0.048984
+fhl_lane,synth_cells,29517
+fhl_lane,timed_endpoints,40244
+fhl_lane,wire_length_um,409299
+fhl_top,bench_cap_latency_cycles,8
+fhl_top,bench_cycles,18104
+fhl_top,bench_dl_latency_cycles,6
+fhl_top,bench_dl_prb_per_kcycle,500
+fhl_top,bench_ul_prb_per_kcycle,546
+fhl_top,cell_area_um2,5911.88
+fhl_top,core_area_um2,321896
+fhl_top,die_area_um2,326361
+fhl_top,excepted_endpoints,438
+fhl_top,exceptions,8
+fhl_top,hold_slack_ns,0.00177
+fhl_top,max_delays_ns,1
+fhl_top,period_ns,1
+fhl_top,power_mw,528.346
+fhl_top,setup_slack_ns,0.031614
+fhl_top,synth_cells,23741
+fhl_top,timed_endpoints,51081
+fhl_top,wire_length_um,441313
