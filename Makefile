@@ -131,9 +131,10 @@ TOP_SDC := constraints/$(TOP).sdc
 TOP_RTL ?= $(sort $(wildcard rtl/*.v))
 
 # lane views
-# the lane's own LEF and Liberty once its routed run has written them, else an abstract of the placed lane
+# the lane's own LEF and Liberty from its routed run, which a top build makes first if they are missing;
+# TOP_LANE_VIEWS=$(LANE_ABSTRACT) starts the top early on an abstract of the placed lane instead
 LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
-TOP_LANE_VIEWS ?= $(if $(wildcard $(LANE_VIEWS)/$(LANE).lef),$(LANE_VIEWS),$(LANE_ABSTRACT))
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
 TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/$(LANE),.lef _ss.lib _tt.lib _ff.lib)
 TOP_ENV = FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_REPORTS) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
   LANE_VIEW_DIR=$(TOP_LANE_VIEWS) LANE_FLOW_DIR=$(LANE_FLOW)
@@ -221,6 +222,18 @@ power-sources: $(TOP_BUILD)/pdn.odb
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
 finish-top: $(TOP_BUILD)/final.gds $(TOP_REPORTS)/final.png
+
+# hand-off views of the top, as the lane's: abstract, netlist and constraints, then one session for each corner
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/$(TOP).lef $(TOP_LIBS)
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_BUILD)/final.gds $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(TOP_FLOW)/,setup.tcl views.tcl)
+	$(call top_stage,VIEW_DIR=$(TOP_VIEWS) $(PNR_RUN),$(TOP_FLOW)/views.tcl,$(TOP_REPORTS)/views.log)
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_BUILD)/final.gds $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(TOP_FLOW)/,setup.tcl views.tcl)
+	$(call top_stage,VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$(call upper_corner,$*) $(PNR_RUN),$(TOP_FLOW)/views.tcl,$(TOP_REPORTS)/views_$*.log)
 
 # timing of a stage in each mode, one session each
 define top_mode_reports

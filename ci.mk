@@ -75,7 +75,7 @@ ci-lane-floorplan: ci-lane-place
 
 # top synthesis on the placed lane's abstract, and its constraints
 ci-top-synth: ci-lane-place
-	$(call ci_step,top-synth,$(CI_AFTER_PLACE) synth-top)
+	$(call ci_step,top-synth,$(CI_AFTER_PLACE) TOP_LANE_VIEWS=$(LANE_ABSTRACT) synth-top)
 
 ci-top-early: ci-top-synth
 	$(call ci_step,top-early,$(call signoff_step,signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v,top-early))

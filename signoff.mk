@@ -13,5 +13,5 @@ signoff-top: signoff-lane finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP).toml
 
 # the project's own checks, each failing on a miss that signoff/pending does not list
-project-checks: finish-lane finish-top
+project-checks: finish-lane views-lane finish-top views-top
 	$(MAKE) --no-print-directory -k check-floorplan-lane scan-check-lane scan-check-top xprop-check flat-timing budget-table top-checks
