@@ -185,15 +185,22 @@ above it, with each rail's bumps 50 um apart in both directions. Each bump
 lands on the block's M9 mesh through a 16 um pad, so the bump positions must
 be agreed before the block's grid is drawn. The specification's 3% static
 drop per rail is shared as 2% from the bumps to the lanes' pins and 1% inside
-each lane, and holds only for that bump density. SRAM power is taken as
-25.5 mW a lane, 204 mW for the block. The logic's power comes from the
-testbench workload and has not yet been measured.
+each lane, and holds only for that bump density. SRAM power is taken as 25.5
+mW a lane, 204 mW for the block. The sign-off command's power estimate is
+63.8 mW for a lane (run lane-r6) and 528 mW for the block (run top-r5), and
+its static drop at those figures is 0.54% on VDD and 0.48% on VSS inside a
+lane, and 1.41% on VDD and 1.57% on VSS across the block, each lane drawing
+its own 63.8 mW.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository. None of them is
-committed.
+The Makefile builds every view from the repository: ``make finish-lane
+views-lane`` writes the lane's to ``build/fhl_lane`` and ``make finish-top
+views-top`` the block's to ``build/fhl_top``. Each timing view and its SPEF
+are written in a session of their own, with only that corner's libraries
+loaded, from the mission-mode constraints without the inputs' driving cell.
+None of the views is committed.
 
 .. list-table::
    :header-rows: 1
