@@ -86,4 +86,15 @@ Area is the standard-cell area in um2.
      - 0
      - 0
      - 42,901
-     -
+     - 5,912
+   * - `rebuild <rebuild.rst>`_
+     - both
+     - f2eb9a0
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, every project check passes
+     - +49.0, +31.6
+     - 0
+     - +5.4, +1.8
+     - 0
+     - 0
+     - 41,063, 42,901
+     - 6,355, 5,912
