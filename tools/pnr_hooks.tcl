@@ -5,8 +5,8 @@ proc use_extraction_rules {rules_file} {
 }
 
 # timing repair on the routed database, extracting and rerouting between rounds
-proc repair_routed {rules_file route_time_limit} {
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 5 \
+proc repair_routed {rules_file route_time_limit {hold_margin 5}} {
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules_file] \
     -route_args [list -droute_time_limit $route_time_limit]
 }
