@@ -14,13 +14,14 @@ LANE_SDC := constraints/$(LANE).sdc
 LANE_RTL ?= $(sort $(wildcard rtl/*.v))
 LANE_ENV = FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) REPORT_DIR=$(LANE_REPORTS) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane views-lane check-floorplan-lane image-lane FORCE
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane finish-lane views-lane check-floorplan-lane image-lane FORCE
 
 synth-lane: $(LANE_BUILD)/synth.v
 floorplan-lane: $(LANE_BUILD)/pdn.odb
 place-lane: $(LANE_BUILD)/place.odb
 cts-lane: $(LANE_BUILD)/cts.odb
 route-lane: $(LANE_BUILD)/route.odb
+eco-lane: $(LANE_BUILD)/eco.odb
 finish-lane: $(LANE_BUILD)/final.gds $(LANE_REPORTS)/final.png
 
 LANE_VIEWS := $(LANE_BUILD)/views
@@ -83,7 +84,7 @@ $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sum
 	$(call run_stage,$(PNR_RUN),$(LANE_FLOW)/cts.tcl,$(LANE_REPORTS)/cts.log)
 	@cat $(LANE_REPORTS)/cts_timing.txt $(LANE_REPORTS)/cts_macro_hold.txt
 
-# global and detailed routing, repair on extracted parasitics and fill
+# global and detailed routing
 $(LANE_BUILD)/route.sum: $(LANE_BUILD)/cts.odb FORCE
 	$(call content_sum,$< $(LANE_SDC) $(addprefix $(LANE_FLOW)/,setup.tcl clock.tcl report.tcl route.tcl))
 
@@ -91,10 +92,18 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sum
 	$(call run_stage,$(PNR_RUN),$(LANE_FLOW)/route.tcl,$(LANE_REPORTS)/route.log)
 	@sed -n '/Final congestion report/,/^Total/p' $(LANE_REPORTS)/route.log | head -n 11 > $(LANE_REPORTS)/route_congestion.txt
 	@grep 'GRT-9010\|DRT-0199' $(LANE_REPORTS)/route.log >> $(LANE_REPORTS)/route_congestion.txt || true
-	@cat $(LANE_REPORTS)/route_congestion.txt $(LANE_REPORTS)/route_macro_row.txt $(LANE_REPORTS)/global_route_timing.txt $(LANE_REPORTS)/route_timing.txt
+	@cat $(LANE_REPORTS)/route_congestion.txt $(LANE_REPORTS)/route_macro_row.txt $(LANE_REPORTS)/global_route_timing.txt
+
+# ECO on the routed lane: repair on extracted parasitics, then fill
+$(LANE_BUILD)/eco.sum: $(LANE_BUILD)/route.odb FORCE
+	$(call content_sum,$< $(LANE_SDC) $(addprefix $(LANE_FLOW)/,setup.tcl clock.tcl report.tcl eco.tcl))
+
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/eco.sum
+	$(call run_stage,$(PNR_RUN),$(LANE_FLOW)/eco.tcl,$(LANE_REPORTS)/eco.log)
+	@cat $(LANE_REPORTS)/eco_timing.txt
 
 # final checks and the GDS
-$(LANE_BUILD)/final.sum: $(LANE_BUILD)/route.odb FORCE
+$(LANE_BUILD)/final.sum: $(LANE_BUILD)/eco.odb FORCE
 	$(call content_sum,$< $(addprefix $(LANE_FLOW)/,setup.tcl finish.tcl gds.py))
 
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.sum
@@ -217,10 +226,11 @@ $(TOP_REPORTS)/place.png: $(TOP_BUILD)/place.odb $(TOP_FLOW)/image.tcl
 power-sources: $(TOP_BUILD)/pdn.odb
 	$(PYTHON_EXE) scripts/power_sources.py $(TOP_REPORTS) signoff/$(TOP).power.toml
 
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
 finish-top: $(TOP_BUILD)/final.gds $(TOP_REPORTS)/final.png
 
 # hand-off views of the top, as the lane's: abstract, netlist and constraints, then one session for each corner
@@ -255,7 +265,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 	$(call top_stage,SIGNOFF_MODE=shift REPAIR_STAGE=cts $(PNR_RUN),$(TOP_FLOW)/shift_hold.tcl,$(TOP_REPORTS)/cts_shift_hold.log)
 	$(call top_mode_reports,cts)
 
-# global route, branch delays again, repair, detailed route and fill
+# global route, branch delays again, repair and detailed route
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb FORCE
 	$(call content_sum,$< $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(LANE_FLOW)/,clock.tcl report.tcl) \
 	  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl route.tcl stage_report.tcl))
@@ -268,8 +278,17 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	@cat $(TOP_REPORTS)/route_congestion.txt $(TOP_REPORTS)/route_branch_delays.txt $(TOP_REPORTS)/global_route_timing.txt
 	$(call top_mode_reports,route)
 
+# ECO on the routed top: repair on extracted parasitics in each mode, then fill
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb FORCE
+	$(call content_sum,$< $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(LANE_FLOW)/,clock.tcl report.tcl) \
+	  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl eco.tcl stage_report.tcl))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sum
+	$(call top_stage,SIGNOFF_MODE=func $(PNR_RUN),$(TOP_FLOW)/eco.tcl,$(TOP_REPORTS)/eco.log)
+	$(call top_mode_reports,eco)
+
 # layout checks, the final database and the GDS with each lane's own layout, and pictures of the routed top
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb FORCE
 	$(call content_sum,$< $(LANE_BUILD)/final.gds $(addprefix $(TOP_FLOW)/,setup.tcl finish.tcl gds.py))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.sum

@@ -63,22 +63,4 @@ if {$violations > 0} {
   error "detailed route: $violations violations left, see route_drc.rpt"
 }
 
-# repair on extracted parasitics
-repair_routed $rules_file $route_time_limit
-
-# fill, each threshold voltage with its own cells
-set fillers {}
-foreach vt {L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
 save_stage route
-
-# reports on extracted parasitics
-set ::parasitics [list extract_parasitics -ext_model_file $rules_file -exact -for_timing]
-report_stage_timing route
-check_antennas -report_file $report_dir/route_antenna.txt

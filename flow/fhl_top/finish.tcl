@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-open_stage route
+open_stage eco
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 

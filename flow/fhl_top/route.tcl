@@ -124,14 +124,4 @@ if {$violations > 0} {
   error "detailed route: $violations violations left, see route_drc.rpt"
 }
 
-# fill, each threshold voltage with its own cells
-set fillers {}
-foreach vt {L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
 save_stage route
