@@ -36,7 +36,7 @@ foreach miss $misses {
   puts $stream "  $miss"
 }
 close $stream
-if {[llength $misses] > 0 || [info exists ::env(ECO_REPAIR_ALWAYS)]} {
+if {[llength $misses] > 0} {
   set hold_margin 5
   set route_time_limit 3600
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
