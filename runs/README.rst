@@ -87,10 +87,21 @@ Area is the standard-cell area in um2.
      - 0
      - 42,901
      - 5,912
+   * - `top ECO trials <eco.rst>`_
+     - ``fhl_top``
+     - a76b511
+     - ECO stage and GDS; 12 ps hold margin in both modes, rejected
+     - -38.0 (flow)
+     - -368.7 (flow)
+     - +14.1 (flow)
+     - 0
+     - 0, not run
+     - 56,616
+     -
    * - `rebuild <rebuild.rst>`_
      - both
-     - f2eb9a0
-     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels, every project check passes
+     - f2eb9a0, 265744e
+     - ``make signoff`` from a clean checkout, twice: SIGNOFF PASS at both levels, every project check passes
      - +49.0, +31.6
      - 0
      - +5.4, +1.8

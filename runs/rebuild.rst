@@ -82,3 +82,15 @@ now writes. The 72 rows of the budget table equal those of the budget table
 document. Not run here: the layout pictures were written but not compared
 with the committed ones, and the figures of runs lane-r6 and top-r5 were not
 renewed, since every figure above equals them.
+
+Rebuild with the ECO stages
+---------------------------
+
+``make signoff THREADS=8`` was run again in a fresh clone of commit
+265744e, which adds the ECO stage of each level (``runs/eco.rst``), and
+ended with exit status 0 after 87 minutes, with CI beside it for its first
+17 minutes. The top's ECO stage wrote ``misses 0`` and repaired nothing.
+Both levels gave ``SIGNOFF PASS`` (27 and 29 checks, record included) with
+the same figures as above, and every project check passed with the same
+figures and the same 72 rows of the budget table. The final DEFs and the
+synthesized netlists are again byte for byte those of lane-r6 and top-r5.
