@@ -10,3 +10,8 @@ PNR_RUN = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(THREADS) -no_splash -e
 # pictures and the floorplan check, on the written DEF
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit
+
+# router messages that the route stages copy into their congestion reports: edges over the adjusted capacity,
+# and the violations left after each pass of detailed routing
+LANE_ROUTE_MESSAGES := GRT-9010\|DRT-0199
+TOP_ROUTE_MESSAGES := GRT-9038\|GRT-9011\|DRT-0199
