@@ -91,7 +91,7 @@ $(LANE_BUILD)/route.sum: $(LANE_BUILD)/cts.odb FORCE
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sum
 	$(call run_stage,$(PNR_RUN),$(LANE_FLOW)/route.tcl,$(LANE_REPORTS)/route.log)
 	@sed -n '/Final congestion report/,/^Total/p' $(LANE_REPORTS)/route.log | head -n 11 > $(LANE_REPORTS)/route_congestion.txt
-	@grep 'GRT-9010\|DRT-0199' $(LANE_REPORTS)/route.log >> $(LANE_REPORTS)/route_congestion.txt || true
+	@grep '$(LANE_ROUTE_MESSAGES)' $(LANE_REPORTS)/route.log >> $(LANE_REPORTS)/route_congestion.txt || true
 	@cat $(LANE_REPORTS)/route_congestion.txt $(LANE_REPORTS)/route_macro_row.txt $(LANE_REPORTS)/global_route_timing.txt
 
 # ECO on the routed lane: repair on extracted parasitics, then fill
@@ -274,7 +274,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	$(call top_stage,SIGNOFF_MODE=func $(PNR_RUN),$(TOP_FLOW)/route.tcl,$(TOP_REPORTS)/route.log)
 	@awk '/Final congestion report/ { found = 1 } found { print } found && /^Total/ { exit }' \
 	  $(TOP_REPORTS)/route.log > $(TOP_REPORTS)/route_congestion.txt
-	@grep 'GRT-9038\|GRT-9011\|DRT-0199' $(TOP_REPORTS)/route.log >> $(TOP_REPORTS)/route_congestion.txt || true
+	@grep '$(TOP_ROUTE_MESSAGES)' $(TOP_REPORTS)/route.log >> $(TOP_REPORTS)/route_congestion.txt || true
 	@cat $(TOP_REPORTS)/route_congestion.txt $(TOP_REPORTS)/route_branch_delays.txt $(TOP_REPORTS)/global_route_timing.txt
 	$(call top_mode_reports,route)
 
