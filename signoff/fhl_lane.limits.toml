@@ -27,3 +27,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# lane outline at 53% utilization of cells and macros over the core, from the netlist of the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 32900
+max = 33500
