@@ -24,13 +24,17 @@ foreach row [$block getRows] {
 
 # strip regions
 # the IQ stations of lane n take the lower rows under that lane's IQ pins. The stations of the hub and timer chains
-# that serve lane n, whether on the chain or on the lane's own branch, take the upper rows under the lane's middle,
-# so the chains step one lane pitch a stage, and the hub and the timer take the lower rows of the gap at the middle
-# of the strip. The rest of the upper rows stay free for logic that joins two regions.
+# that serve lane n, whether on the chain or on the lane's own branch, take the upper rows next to the lane's hub
+# pins (its west end) and strobe pins (its east end), so that each lane's last station stands at its pins and the
+# chains step one lane pitch a stage. The hub and the timer take the lower rows of the gap at the middle of the
+# strip. The rest of the upper rows stay free for logic that joins two regions.
 set station_rows 22
 set row_height [expr {round(0.27 * $dbu)}]
 set split [expr {$strip_top - $station_rows * $row_height}]
-set station_half_width [expr {round(30.0 * $dbu)}]
+set station_width [expr {round(80.0 * $dbu)}]
+set pin_margin [expr {round(4.0 * $dbu)}]
+set core_west [[$block getCoreArea] xMin]
+set core_east [[$block getCoreArea] xMax]
 
 proc add_region {name boxes patterns} {
   set block [ord::get_db_block]
@@ -75,17 +79,19 @@ for {set n 0} {$n < 8} {incr n} {
   lappend iq_spans $low $high
   add_region iq_lane$n [list [list $low $strip_bottom $high $split]] [list u_iq_in_station$n.* u_iq_out_station$n.*]
 
-  set box [$lane getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  set patterns [list u_hub_lane${n}_s* u_sym_lane${n}_s*]
   if {$n < 4} {
-    lappend patterns u_hub_west[expr {4 - $n}].* u_sym_west[expr {4 - $n}].*
+    set chain west[expr {4 - $n}]
   } else {
-    lappend patterns u_hub_east[expr {$n - 3}].* u_sym_east[expr {$n - 3}].*
+    set chain east[expr {$n - 3}]
   }
-  add_region stations_lane$n \
-    [list [list [expr {$middle - $station_half_width}] $split [expr {$middle + $station_half_width}] $strip_top]] \
-    $patterns
+  lassign [pin_span $lane hub_*] low high
+  set west [expr {max($core_west, $low - $pin_margin)}]
+  add_region hub_lane$n [list [list $west $split [expr {$west + $station_width}] $strip_top]] \
+    [list u_hub_lane${n}_s* u_hub_$chain.*]
+  lassign [pin_span $lane sym_*] low high
+  set east [expr {min($core_east, $high + $pin_margin)}]
+  add_region sym_lane$n [list [list [expr {$east - $station_width}] $split $east $strip_top]] \
+    [list u_sym_lane${n}_s* u_sym_$chain.*]
 }
 add_region hub [list [list [lindex $iq_spans 7] $strip_bottom [lindex $iq_spans 8] $split]] {u_reg_hub.* u_sym_timer.*}
 
@@ -134,16 +140,26 @@ set density 0.60
 global_placement -density $density
 stitch_strip_chains $report_dir/scan_chains.txt
 
-# the regions have set the strip's order and are taken off now, because repair would put a new buffer into its
-# driver's region and the legalizer would then pull it back there from the far end of a long net
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+# the IQ and hub regions have set the strip's order and are taken off now, because repair would put a new buffer
+# into its driver's region and the legalizer would then pull it back there from the far end of a long net. The
+# station regions stay through the timing-driven placement, since the chains' wires alone pull each lane's last
+# station towards the middle of the strip and away from the lane's pins, and go before repair.
+proc remove_regions {pattern} {
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[string match $pattern [$group getName]]} {
+      set region [$group getRegion]
+      odb::dbGroup_destroy $group
+      odb::dbRegion_destroy $region
+    }
+  }
 }
+remove_regions iq_lane*
+remove_regions hub
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $density -skip_initial_place
+remove_regions *_lane*
+
 estimate_parasitics -placement
 buffer_ports
 
