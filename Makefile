@@ -301,3 +301,5 @@ include checks.mk
 include ci.mk
 include signoff.mk
 include levels.mk
+
+-include handoff.mk sizes.mk holdcells.mk

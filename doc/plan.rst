@@ -531,47 +531,353 @@ more than the shortest symbol period at the bus rate.
 Size
 ----
 
-.. list-table:: Estimates
+A cell here is a standard cell other than fill and decap. The SRAM macros,
+and at the top the hardened lanes, are counted apart, although the synthesis
+report's total includes them (29,526 for the lane with its nine macros, 23,749
+for the top with its eight lanes).
+
+.. list-table:: Estimates and planned sizes
    :header-rows: 1
 
    * - level
-     - cells
-     - basis
+     - estimate
+     - planned size at synthesis
    * - ``fhl_lane``
      - 26,500
-     - plan, with ``WQ_DEPTH`` 6
-   * - ``fhl_top``
-     - 14,000 planned, about 16,000 expected
-     - the sixteen IQ station slices alone need about 12,000 cells, since
-       ASAP7 has no enable flop and every stored bit needs a steering gate
+     - 29,500, with ``WQ_DEPTH`` 5
+   * - ``fhl_top``, own logic
+     - 14,000
+     - 23,750
    * - array
-     - 226,000 (228,000 with the expected top)
-     - 8 x 26,500 + 14,000, with 72 macros
+     - 226,000
+     - 260,000, with 72 SRAM macros
 
-``WQ_DEPTH`` (4 to 8) is the sizing parameter. Each entry holds a 128-bit
-word with its symbol and PRB, about 145 stored bits and roughly 400 cells with
-their steering gates and read multiplexer. After the first synthesis the depth
-is set within its range to bring the lane nearest 26,500 cells.
+The estimates are those of the requirements. The sign-off limits allow 53,000
+cells for the lane and 28,000 for the top. These ceilings are twice each
+estimate because synthesis settings alone move a count by about half, and they
+are not planned sizes. The planned sizes are the counts measured at synthesis,
+and the array's is eight lanes and the top's own logic.
 
-.. list-table:: Measured
+The lane stays over its estimate at every queue depth. ``WQ_DEPTH`` (4 to 8) is
+the sizing parameter, and each entry adds 91 registers. Across the range the
+lane's count varies by 1,122 cells, and its smallest count, 29,003 at depth 4,
+is still 9.4% over the estimate. The depth was set to 5 on an earlier RTL, on
+which depths 4 and 5 came within 16 cells of each other. On the frozen RTL
+depth 4 is 523 cells smaller, and a change of depth needs a new RTL freeze.
+
+The top exceeds its estimate in its IQ stations alone. The sixteen two-entry
+slices take 18,768 cells, more than the estimate for the whole top. They store
+6,224 bits, and each bit costs about three cells (the flop, a gate that steers
+its input and an inverter), because the kit has no flop with an enable and the
+rising-edge flops that synthesis may use have only an inverted output.
+
+The synthesized netlists are flat, and only registers, clock gates and macros
+keep their hierarchical names. Every other gate is counted in the unit whose
+registers its fan-out cone reaches, the cone ending at registers, macros and
+ports. A gate that reaches no register goes by its fan-in cone instead. A gate
+that reaches registers of several units goes to the unit of its fan-in cone
+when that is a single one of them, and is otherwise split equally between
+them. The split cells of a row bound its error. They are 522 cells (1.8%) in
+the lane and 3 in the top, and the rows add up exactly to the synthesized
+count. ``ul_decompress`` has no registers, so its two instances are counted in
+``grid_write``, which contains them. In the lane the downlink units take 11,801
+cells and the uplink units 13,995.
+
+The tables below are written by ``make size-table`` to
+``build/sizes/size_table.rst`` and copied here. Each caption names the run of
+its level, which the make variables ``SIZE_LANE_RUN`` and ``SIZE_TOP_RUN`` set.
+The depth table comes from synthesis of a copy of the RTL at each depth, with
+the lane's own synthesis script and constraints. Its count at the lane's depth
+must equal the lane run's, or the target stops.
+
+.. list-table:: ``fhl_lane`` at synthesis by unit (lane-r6)
    :header-rows: 1
 
-   * - level
+   * - unit
+     - instances
+     - registers
      - cells
-     - cell area
-     - SLVT share
-   * - ``fhl_lane``, first synthesis, ``WQ_DEPTH`` 6
-     - 35,697
-     - 17,326 um² with the macros
-     - not placed
-   * - ``fhl_lane``, lane-r5, ``WQ_DEPTH`` 5
-     - 30,325 (40,862 placed)
-     - 6,360 um² of cells placed
-     - 2.2%
-   * - ``fhl_top``, own logic, top-r2
-     - 23,732 (41,584 placed)
-     - not recorded
-     - 1.4%
+     - share (%)
+     - split cells
+   * - ``ul_parser``
+     - 1
+     - 537
+     - 1,872
+     - 6.3
+     - 61
+   * - ``grid_write``
+     - 1
+     - 1,076
+     - 5,680
+     - 19.2
+     - 366
+   * - ``grid_read``
+     - 1
+     - 1,062
+     - 3,564
+     - 12.1
+     - 312
+   * - ``grid_channel``
+     - 4
+     - 592
+     - 2,879
+     - 9.8
+     - 21
+   * - ``dl_compress``
+     - 1
+     - 1,735
+     - 4,416
+     - 15.0
+     - 16
+   * - ``prb_buffer``
+     - 1
+     - 1,781
+     - 2,070
+     - 7.0
+     - 15
+   * - ``up_builder``
+     - 1
+     - 615
+     - 3,263
+     - 11.1
+     - 95
+   * - ``cp_builder``
+     - 1
+     - 327
+     - 998
+     - 3.4
+     - 79
+   * - ``table_merge``
+     - 1
+     - 94
+     - 209
+     - 0.7
+     - 137
+   * - ``egress_mux``
+     - 1
+     - 274
+     - 845
+     - 2.9
+     - 6
+   * - ``lane_regs``
+     - 1
+     - 747
+     - 3,114
+     - 10.5
+     - 14
+   * - ``cap_stage``
+     - 1
+     - 273
+     - 548
+     - 1.9
+     - 3
+   * - ``reset_sync``
+     - 1
+     - 2
+     - 4
+     - 0.0
+     - 0
+   * - own logic of ``fhl_lane``
+     -
+     - 23
+     - 55
+     - 0.2
+     - 3
+   * - total
+     -
+     - 9,138
+     - 29,517
+     - 100.0
+     - 522
+
+.. list-table:: ``fhl_top`` at synthesis by unit (top-r5)
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - registers
+     - cells
+     - share (%)
+     - split cells
+   * - ``iq_station``
+     - 16
+     - 6,224
+     - 18,768
+     - 79.1
+     - 3
+   * - ``hub_station``
+     - 20
+     - 1,552
+     - 2,857
+     - 12.0
+     - 3
+   * - ``sym_station``
+     - 20
+     - 460
+     - 921
+     - 3.9
+     - 2
+   * - ``reg_hub``
+     - 1
+     - 265
+     - 965
+     - 4.1
+     - 3
+   * - ``sym_timer``
+     - 1
+     - 41
+     - 215
+     - 0.9
+     - 3
+   * - ``reset_sync``
+     - 3
+     - 6
+     - 11
+     - 0.0
+     - 1
+   * - own logic of ``fhl_top``
+     -
+     - 0
+     - 5
+     - 0.0
+     - 0
+   * - total
+     -
+     - 8,548
+     - 23,741
+     - 100.0
+     - 3
+
+.. list-table:: ``fhl_lane`` at synthesis by ``WQ_DEPTH``, macros included
+   :header-rows: 1
+
+   * - ``WQ_DEPTH``
+     - registers
+     - cells
+     - over 26,500 (%)
+   * - 4
+     - 9,047
+     - 29,003
+     - 9.4
+   * - 5
+     - 9,138
+     - 29,526
+     - 11.4
+   * - 6
+     - 9,229
+     - 29,707
+     - 12.1
+   * - 7
+     - 9,320
+     - 30,125
+     - 13.7
+   * - 8
+     - 9,411
+     - 29,895
+     - 12.8
+
+Layout adds cells in the steps of the table below. A routed instance that is
+not in the synthesized netlist is assigned to a step by its name, and one that
+matches no step stops the target. Timing repair starts in timing-driven global
+placement, which keeps the buffers that it inserts, and goes on in setup repair
+at every later stage. A synthesized gate that is missing after routing counts
+as taken out, in placement if the placed database already lacks it, otherwise
+after placement.
+
+.. list-table:: Names of added cells
+   :header-rows: 1
+
+   * - step
+     - instances
+   * - scan
+     - ``scan_en_buffer``, ``test_mode_buffer``, ``scan_lockup_k`` and
+       ``scan_out[k]_buffer``, less the tie cell that held each rewired scan
+       output low
+   * - port buffers
+     - ``inputN``, ``outputN``
+   * - slew, load and length repair
+     - ``load_slewN``, ``max_lengthN`` and copies of tie cells
+   * - clock trees
+     - ``clkbuf_*``, ``clock_*`` and the SRAM clock buffers ``*_clock_buffer``
+   * - timing repair
+     - ``rebufferN``, ``splitN``, ``remapN``, ``cloneN``
+   * - hold repair
+     - ``holdN``
+   * - taps and row ends
+     - master ``TAPCELL_ASAP7_75t_L``
+   * - fill and decap, not counted
+     - masters ``FILLER*`` and ``DECAP*``
+
+Scan adds almost nothing, since each register is swapped in place for a scan
+flop of the same name (9,136 in the lane). Hold repair adds the most cells at
+both levels, 8,222 in the lane or a fifth of its count without taps. The top's
+port buffers outnumber the lane's, because its IQ, MAC and capture ports are
+eight lanes wide.
+
+.. list-table:: Synthesized to routed cells (lane-r6, top-r5)
+   :header-rows: 1
+
+   * - step
+     - ``fhl_lane``
+     - ``fhl_top``
+   * - synthesized
+     - 29,517
+     - 23,741
+   * - scan
+     - 0
+     - +2
+   * - port buffers
+     - +1,192
+     - +5,990
+   * - gates taken out in placement
+     - -89
+     - 0
+   * - slew, load and length repair
+     - +40
+     - +32
+   * - clock trees
+     - +279
+     - +362
+   * - timing repair
+     - +2,182
+     - +3,152
+   * - gates taken out after placement
+     - -280
+     - -53
+   * - hold repair
+     - +8,222
+     - +9,675
+   * - routed, without taps
+     - 41,063
+     - 42,901
+   * - taps and row ends
+     - +5,410
+     - +5,435
+   * - routed
+     - 46,473
+     - 48,336
+   * - fill and decap, not counted
+     - 74,600
+     - 145,832
+
+.. list-table:: Array (lane-r6, top-r5)
+   :header-rows: 1
+
+   * - count
+     - cells
+     - sum
+   * - synthesized
+     - 259,877
+     - 8 x 29,517 + 23,741
+   * - routed, without taps
+     - 371,405
+     - 8 x 41,063 + 42,901
+   * - routed
+     - 420,120
+     - 8 x 46,473 + 48,336
+   * - SRAM macros
+     - 72
+     - 8 x 9
 
 Targets
 -------
