@@ -690,7 +690,7 @@ must equal the lane run's, or the target stops.
      - 100.0
      - 522
 
-.. list-table:: ``fhl_top`` at synthesis by unit (top-r5)
+.. list-table:: ``fhl_top`` at synthesis by unit (top-r9)
    :header-rows: 1
 
    * - unit
@@ -810,11 +810,15 @@ after placement.
 
 Scan adds almost nothing, since each register is swapped in place for a scan
 flop of the same name (9,136 in the lane). Hold repair adds the most cells at
-both levels, 8,222 in the lane or a fifth of its count without taps. The top's
+both levels, 8,222 in the lane or a fifth of its count without taps, and 12,753
+in the top. Of the top's hold cells 6,449 serve the IQ inputs and 3,777 the IQ
+outputs, which are repaired with 15 ps more margin than other endpoints because
+flat timing of the array counts their budgets from a register inside a lane
+(``make hold-cells``, top-r9). The top's
 port buffers outnumber the lane's, because its IQ, MAC and capture ports are
 eight lanes wide.
 
-.. list-table:: Synthesized to routed cells (lane-r6, top-r5)
+.. list-table:: Synthesized to routed cells (lane-r6, top-r9)
    :header-rows: 1
 
    * - step
@@ -831,36 +835,36 @@ eight lanes wide.
      - +5,990
    * - gates taken out in placement
      - -89
-     - 0
+     - -1
    * - slew, load and length repair
      - +40
-     - +32
+     - +33
    * - clock trees
      - +279
-     - +362
+     - +354
    * - timing repair
      - +2,182
-     - +3,152
+     - +2,614
    * - gates taken out after placement
      - -280
-     - -53
+     - -5
    * - hold repair
      - +8,222
-     - +9,675
+     - +12,753
    * - routed, without taps
      - 41,063
-     - 42,901
+     - 45,481
    * - taps and row ends
      - +5,410
      - +5,435
    * - routed
      - 46,473
-     - 48,336
+     - 50,916
    * - fill and decap, not counted
      - 74,600
-     - 145,832
+     - 146,678
 
-.. list-table:: Array (lane-r6, top-r5)
+.. list-table:: Array (lane-r6, top-r9)
    :header-rows: 1
 
    * - count
@@ -870,11 +874,11 @@ eight lanes wide.
      - 259,877
      - 8 x 29,517 + 23,741
    * - routed, without taps
-     - 371,405
-     - 8 x 41,063 + 42,901
+     - 373,985
+     - 8 x 41,063 + 45,481
    * - routed
-     - 420,120
-     - 8 x 46,473 + 48,336
+     - 422,700
+     - 8 x 46,473 + 50,916
    * - SRAM macros
      - 72
      - 8 x 9
