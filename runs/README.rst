@@ -98,6 +98,17 @@ Area is the standard-cell area in um2.
      - 0, not run
      - 56,616
      -
+   * - `top-r6 to r9 <top-r9.rst>`_
+     - ``fhl_top``
+     - b62eed3
+     - GDS; stations at the lanes' pins (r6), output hold margin (r7 to r9); r9 sign-off timing
+     - +70.3
+     - 0
+     - +5.0
+     - 0
+     - 0, not run
+     - 45,481
+     -
    * - `rebuild <rebuild.rst>`_
      - both
      - f2eb9a0, 265744e
