@@ -118,8 +118,12 @@ lane-r6, and every row's check has been run.
        0.71 ns).
      - Flat timing budget table, every port group in all eight lanes, run on
        lane-r5 in top-r2 with the first set. The second set is judged by the
-       same table on lane-r6 in top-r5, where every row has positive flat
-       slack.
+       same table. On lane-r6 in top-r5 three rows took more than their
+       budget (the hub outputs of ``u_lane0`` by 65.3 ps, the symbol inputs of
+       ``u_lane7`` by 23.7 ps and the MAC inputs of ``u_lane6`` by 3.2 ps).
+       With each lane's last hub and symbol stations placed at its pins, every
+       row of lane-r6 in top-r9 is within its budget (the closest by 0.6 ps)
+       and has positive flat hold at FF.
    * - R10
      - Sixteen two-entry IQ station slices alone need about 12,000 cells, so
        the top lands near 16,000 cells against the estimate of 14,000.
@@ -128,7 +132,9 @@ lane-r6, and every row's check has been run.
        plain valid and ready, and the top's figure is settled at the first
        synthesis.
      - First synthesis of the top, cell count: 23,749 cells in top-r3, over
-       the 16,000 expected (``signoff/pending``).
+       the 16,000 expected. The sixteen slices take 18,768 of them, and the
+       planned size of the top is corrected to the measured 23,750 (plan,
+       section Size).
    * - R11
      - SRAM inputs need 50 ps of hold. A channel register's clock to output at
        FF is 36 to 47 ps, so about 1,180 pins a lane fail hold by 15 to 28 ps.

@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-``fhl_top`` is delivered as one hard block of about 1,888 x 162 um. It holds
-eight fronthaul lanes in a row, ``u_lane0`` at the west end to ``u_lane7`` at
-the east end, and a strip of shared logic along its south edge. The ports and
-registers are specified in the interface specification (Interfaces of the lane
-array), and the floorplan, clocks and budgets are derived in the plan (Lane
-array plan).
+``fhl_top`` is delivered as one hard block of 1,897.56 x 171.99 um. It
+contains eight fronthaul lanes in a row, ``u_lane0`` at the west end to
+``u_lane7`` at the east end, and a strip of shared logic along its south
+edge, below the lanes. The ports and registers are specified in the interface
+specification (Interfaces of the lane array), and the floorplan, clocks and
+budgets are derived in the plan (Lane array plan). Each figure below names
+the run that produced it. Lane-r6 is the lane and top-r5 the assembled block
+built on the lane's views, both signed off.
 
 Placement
 ---------
@@ -17,60 +19,113 @@ assume that each MAC stands next to the block above its lane, that the IQ
 engines are reached from the south edge below each lane, and that the capture
 block's source lies at the west end and its sink at the east end.
 
+Each lane is 227.826 x 146.61 um and is placed in R0 with its lower left
+corner at x = 9.504 + 235.872 n um and y = 22.08 um (n = 0 to 7), which
+leaves channels 8.046 um wide between the lanes (top-r5). The channels
+contain no cells and belong to the block.
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for its supply
+mesh. Its abstract obstructs M1 to M9 over the whole outline. No chip signal
+crosses the block, and every pin is reached from the edge it stands on.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The table gives the pins of the
+abstract of top-r5 by edge and layer, with the span of their centres along
+the edge from the west end (north and south) or from the south end (west and
+east).
+
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
+     - pins
      - ports
-   * - north, above each lane
-     - ``mac_tx_*``, ``mac_rx_*`` of that lane
-   * - south, below each lane
-     - ``iq_in_*``, ``iq_out_*`` of that lane
+     - span (um)
+   * - north
+     - M5
+     - 2,168
+     - ``mac_tx_*``, ``mac_rx_*``, each lane's 271 pins above it
+     - 11.87 to 1,886.03
+   * - south
+     - M5
+     - 3,120
+     - ``iq_in_*``, ``iq_out_*``, each lane's 390 pins below it
+     - 46.76 to 1,874.36
    * - south, middle
+     - M5
+     - 223
      - ``core_clk``, ``ctrl_clk``, ``rst_n``, ``ctrl_rst_n``, ``reg_*``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 925.36 to 972.40
    * - west
+     - M6
+     - 273
      - ``cap_in_*``
+     - 25.74 to 165.01
    * - east
+     - M6
+     - 273
      - ``cap_out_*``
+     - 25.74 to 165.01
 
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh.
-No chip signal may be routed across it, and the 8 um channels between the
-lanes belong to the block.
+The pins of the middle group stand among the last IQ pins of ``u_lane3``.
+``ctrl_clk`` is the westernmost of them, and ``core_clk`` stands at the
+middle of the edge between the scan pins, which alternate in and out from
+946.28 um. Bit n of ``cap_in_*`` and of ``cap_out_*`` stand at the same
+height. The supply pins are M9 straps 1.6 um wide, one of each rail every
+5.4 um, with their west edges at x = 4.23 + 5.4k um (VDD) and
+x = 1.53 + 5.4k um (VSS), each running from y = 1.071 to 170.919 um.
 
 Clocks
 ------
+
+The block's clock tree starts at each clock pin. The port budgets count from
+the mean clock arrival at the block's registers, which the table gives as
+insertion delay, and the chip balances its own registers at the block's ports
+to that figure. A chip register that is clocked earlier or later takes the
+difference out of the budget of its port. The budgets allow 30 ps of setup
+and 10 ps of hold uncertainty at every clock. The Liberty views give the
+earliest and latest path of each clock pin's tree as its minimum and maximum
+clock tree path.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - pin
+     - pin, south edge
      - func
      - shift
-     - reaches
+     - mean insertion delay, SS, TT, FF
+     - clock tree path in the Liberty view, SS and FF
+     - port registers from the mean at SS
    * - ``core_clk``
-     - middle of the south edge
+     - x = 948.78 um
      - 1.0 GHz
      - 100 MHz
-     - every lane and the strip
+     - 560.4, 432.9, 360.2 ps
+     - 484 to 574 ps, 311 to 377 ps
+     - within 20.6 ps, 4,682 port registers
    * - ``ctrl_clk``
-     - middle of the south edge
+     - x = 925.36 um
      - 250 MHz, asynchronous to ``core_clk``
      - 100 MHz
-     - the register port side of the hub only
+     - 551.5, 428.4, 356.7 ps
+     - 528 to 552 ps, 344 to 358 ps
+     - within 1.2 ps, 85 port registers
 
-The block's clock tree starts at each pin. Its insertion delay to the
-registers is given in the Liberty view, and the chip's tree balances its own
-registers at the block's ports to that figure. The budgets assume 30 ps of
-setup and 10 ps of hold uncertainty at the pins. No phase relation between
-the two clocks is needed in func mode.
+The arrivals and spreads are those of the sign-off run of top-r5. The clock
+tree paths are read from the Liberty views of top-r5 for a rising edge at
+zero input slew. Inside the lane, ``core_clk`` reaches the registers 230.6,
+169.6 and 136.0 ps after the lane's pin at SS, TT and FF, with the lane's
+port registers within 18.5 ps of that mean at SS (lane-r6).
 
-In shift mode both pins are driven from the tester's one scan clock, in phase.
-During capture the two pins are driven separately, and only one of them is
-pulsed in each capture cycle. The pattern generator must be set up with one
-capture procedure for each clock, because a capture that pulses both would
-launch and capture across the hub crossing through two unbalanced trees.
+``ctrl_clk`` reaches only the register port side of the hub. No phase
+relation between the two clocks is needed in func mode. In shift mode both
+pins are driven from the tester's one scan clock, in phase, and the chains
+and the hub's crossings are timed between the two trees.
 
 Resets and test controls
 ------------------------
@@ -98,8 +153,10 @@ Resets and test controls
 Either reset may be asserted alone or with the other, and released in either
 order. Each is released inside the block through its own synchronizers, so
 the chip needs only to hold it low for 16 ns. A shorter pulse may leave the
-register hub half cleared. What each reset alone does at the ports is given in
-the interface specification (section Reset behaviour).
+register hub half cleared. The wire from each reset pin to its synchronizers
+is bounded to 1 ns, and the resets have no hold or removal check at the
+pins. What each reset alone does at the ports is given in the interface
+specification (section Reset behaviour).
 
 Streams after a reset
 ---------------------
@@ -120,23 +177,36 @@ each port must restart with ``rst_n`` as well.
 Scan
 ----
 
-The block has 68 chains, stitched inside it. Lockup latches sit wherever a
+The block has 68 chains, stitched inside it. Lockup latches stand wherever a
 chain passes from one clock to the other, and the reset synchronizer stages
-are left out of the chains.
+are left out of the chains. The chain lengths are those of the stitching
+reports of lane-r6 and top-r5.
 
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
      - chain
+     - flops
    * - 0 to 3
-     - the strip's own chains
+     - the strip's chains, chain 2 led by the 87 flops on ``ctrl_clk``
+     - 2,135 each
    * - 4 + 8n + k (n = 0 to 7, k = 0 to 7)
      - chain k of lane n
+     - 1,142 each
 
-Shift runs at 100 MHz, with 2.0 ns of the 10 ns period given to the chip on
-``scan_in`` and ``scan_out``. The chain lengths are known once the chains have
-been stitched after placement.
+A load takes 2,135 shift cycles. Shift runs at 100 MHz, with
+2.0 ns of the 10 ns period given to the chip on ``scan_in`` and
+``scan_out``. The shift simulation of the top's final netlist passes all 68
+chains (top-r5).
+
+During capture (``scan_en`` 0, ``test_mode`` 1) the two clock pins are driven
+separately, and only one of ``core_clk`` and ``ctrl_clk`` is pulsed in each
+capture cycle. The pattern generator must therefore be set up with one
+capture procedure for each clock. A capture that pulses both would launch and
+capture across the hub crossing through two unbalanced trees, while every
+path that a single-clock capture exercises is one that func mode already
+times.
 
 Port budgets
 ------------
@@ -144,81 +214,287 @@ Port budgets
 The chip must deliver each input and take each output within the external
 delay below, counted from the mean clock arrival at the block's registers.
 Each input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and each output
-to drive 10 fF.
+to drive 10 fF. These budgets are the specification's and are locked.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input and output delay
+     - maximum input and output delay
+     - minimum input and output delay
    * - ``mac_*``
      - ``core_clk``
      - 0.40 ns
+     - 0
    * - ``iq_*``
      - ``core_clk``
      - 0.50 ns
+     - 0
    * - ``cap_*``
      - ``core_clk``
      - 0.55 ns
+     - 0
    * - ``reg_*``
      - ``ctrl_clk``
      - 2.0 ns
+     - 0
    * - ``scan_*``, shift mode
      - scan clock
      - 2.0 ns
+     - 0
+   * - ``scan_*``, func mode
+     - ``core_clk``
+     - 0.10 ns, while the tester holds the pins still
+     - 0
 
-The lanes are timed inside the block against budgets of their own. They
-were set a second time from flat timing, so that each covers the longest time
-that the strip takes outside any of the eight lanes, with 10 ps to spare. The budget table gives every
-port group's budget against its slack in flat timing with extracted
-parasitics, in each of the eight lanes. It is produced by the flat timing run
-of the assembled block (``make budget-table``) and is kept in the budget
-table document, where every group has positive flat slack in all eight
-lanes.
+The lanes are timed inside the block against budgets of their own, which
+matter to an integrator who uses the lane's views. They were set a second
+time from flat timing, so that each covers the longest time that the strip
+takes outside any of the eight lanes, with 10 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - input delay
+     - output delay
+   * - ``mac_*``
+     - 0.56 ns
+     - 0.49 ns
+   * - ``iq_*``
+     - 0.20 ns
+     - 0.64 ns
+   * - ``hub_*``
+     - 0.32 ns
+     - 0.16 ns
+   * - ``sym_*``
+     - 0.24 ns
+     -
+   * - ``cap_*``
+     - 0.71 ns
+     - 0.64 ns
+
+The budget table (Port budgets against flat timing) gives every port group's
+budget against its slack in flat timing with extracted parasitics, in each
+of the eight lanes. It is produced by ``make budget-table`` from the flat
+timing of the assembled block. For lane-r6 in top-r9 every one of its 72
+rows is within its budget, with positive flat slack, at worst +65.1 ps of
+setup and +14.9 ps of hold at FF. The IQ inputs of ``u_lane7`` come closest
+to their budget, within 0.6 ps.
+
+Minimum external delay and hold
+-------------------------------
+
+Every port budget has a minimum external delay of 0, counted from the same
+mean clock arrival as the maximum. The timing takes that arrival at the
+register whose clock comes nearest the mean (the reference register), and
+the block's hold repair met hold with that minimum by placing hold cells. Of
+the 12,753 hold cells in top-r9, 11,662 serve the block's ports.
+``make hold-cells`` counts them by the port or lane pin on the worst hold
+path through each cell, and breaks down the requirement of the worst path of
+each group in func mode at FF, on the block's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - hold cells
+     - bits
+     - cells per bit, least, mean, greatest
+     - requirement on the worst path
+   * - ``iq_*`` inputs
+     - 6,449
+     - 1,560
+     - 2, 4.13, 36
+     - 66.5 ps
+   * - ``iq_*`` outputs
+     - 3,777
+     - 1,560
+     - 0, 2.42, 6
+     - 52.5 ps
+   * - ``mac_*`` inputs
+     - 1,008
+     - 1,088
+     - 0, 0.93, 3
+     - 15.6 ps
+   * - ``cap_*`` inputs
+     - 279
+     - 273
+     - 0, 1.02, 3
+     - 13.8 ps
+   * - ``reg_*`` inputs
+     - 146
+     - 48
+     - 3, 3.04, 5
+     - 61.4 ps
+   * - ``scan_*`` inputs
+     - 3
+     - 69
+     - 0, 0.04, 3
+     - untimed
+
+The other 1,091 cells serve paths inside the block, 105 of them behind the
+lanes' ``hub_rdata`` and ``iq_out_data`` pins and 738 in front of the scan
+inputs of the strip's flops. Every ``iq_in_data`` bit has two to eight hold
+cells, and ``iq_out_ready[0]`` alone has 36, on its paths into the whole
+``iq_out`` station of lane 0.
+
+Inputs that end at registers of the strip need the most. On the worst ``iq``
+input (``iq_in_data[770]`` into its station register), counted from the
+reference register with the minimum of 0, the requirement of 66.5 ps is made
+of 34.4 ps of derate on the two clock paths (5% early on the reference
+register's 336 ps and 5% late on the capture register's 351 ps, with no
+reconvergence credit between them), 15.3 ps by which the capture register is
+clocked after the reference register, 10 ps of hold uncertainty and a library
+hold time of 6.8 ps. Two hold cells give 43.3 ps of the path's 80.3 ps.
+Inputs that end at a lane pin need far less, since without derate the lane's
+clock pin is reached about 110 ps before the reference register, and the
+lane's insertion delay sits in its library hold time.
+
+The IQ outputs carry 15 ps more hold margin than the block alone needs. In
+flat timing of the array the reference register is one inside a lane, which
+the clock reaches later than the strip register that the block alone picks,
+and whose clock path shares only the trunk's root with the strip's, so an
+output reads about 20 ps less hold slack there. With that margin, flat hold
+at FF is +6.3 ps in both modes (top-r9).
+
+On these parasitics the worst port path meets hold by 12.1 ps and the block by
+6.4 ps. The sign-off command extracts the block itself and reads +5.0 ps of
+hold at FF (top-r9).
+
+An integrator whose minimum external delay is larger than 0 gains that
+difference as hold margin at every port. Built for such a minimum, the block
+would need fewer hold cells, and on the worst ``iq`` input a minimum of about
+43 ps would have made both of its hold cells unnecessary. A smaller, negative
+minimum takes the difference from the hold slack, and below about -5 ps it
+fails hold at FF. The chip must then add delay on its side, or the block be
+rebuilt with more hold cells. The locked port budgets stay as they are in both
+cases.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. The chip feeds it from the bump array
-above it, with each rail's bumps 50 um apart in both directions. Each bump
-lands on the block's M9 mesh through a 16 um pad, so the bump positions must
-be agreed before the block's grid is drawn. The specification's 3% static
-drop per rail is shared as 2% from the bumps to the lanes' pins and 1% inside
-each lane, and holds only for that bump density. SRAM power is taken as 25.5
-mW a lane, 204 mW for the block. The sign-off command's power estimate is
-63.8 mW for a lane (run lane-r6) and 528 mW for the block (run top-r5), and
-its static drop at those figures is 0.54% on VDD and 0.48% on VSS inside a
-lane, and 1.41% on VDD and 1.57% on VSS across the block, each lane drawing
-its own 63.8 mW.
+The block has one supply, VDD and VSS, and its drop is judged at the typical
+corner's 0.70 V. The chip feeds it from the bump array above it, with each
+rail's bumps 50 um apart in both directions. Each bump lands on the block's
+M9 straps through a 16 um pad. The drop below holds only for these bump
+positions, measured from the block's lower left corner (top-r5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+     - bumps
+   * - VDD
+     - x = 25 + 50i (i = 0 to 37), y = 25, 75, 125
+     - 114
+   * - VSS
+     - x = 50 + 50i (i = 0 to 36), y = 50, 100, 150
+     - 111
+
+The specification's 3% static drop per rail is shared as 2% from the bumps to
+the lanes' pins and 1% inside each lane. Power is the sign-off command's
+estimate on the testbench workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - power
+     - VDD drop
+     - VSS drop
+     - run
+   * - one lane
+     - 63.8 mW, of which 50.9 mW counted as macro power
+     - 0.54% (3.8 mV)
+     - 0.48% (3.3 mV)
+     - lane-r6
+   * - block
+     - 528.3 mW, of which 18.0 mW outside the lanes
+     - 1.41% (9.85 mV, at ``u_lane1``)
+     - 1.57% (11.0 mV, at ``u_lane0``)
+     - top-r5
+
+The block's drop is computed with every lane drawing the 63.8 mW of lane-r6
+from its M6 pins at the lane's middle. Added in series, the two levels give 1.95% on
+VDD and 2.04% on VSS.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository: ``make finish-lane
-views-lane`` writes the lane's to ``build/fhl_lane`` and ``make finish-top
-views-top`` the block's to ``build/fhl_top``. Each timing view and its SPEF
-are written in a session of their own, with only that corner's libraries
-loaded, from the mission-mode constraints without the inputs' driving cell.
-None of the views is committed.
+The views of each level are written from its final database. The SPEF file
+and the timing view of each corner come from a session of their own, and the
+timing view from the committed func-mode constraints without the inputs'
+driving cell, which the timing model would otherwise count into every arc.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - content
+     - lane, in ``build/fhl_lane``
+     - block, in ``build/fhl_top``
    * - GDS
-     - the assembled block, with the lane and kit layouts merged in
+     - ``final.gds``
+     - ``final.gds``, with the lane's and the kit's layouts merged in
    * - LEF
-     - abstract with pins, obstructions on M1 to M9 and the M9 supply pads
-   * - Liberty
-     - timing views at SS (0.63 V, 100 C), TT and FF
+     - ``views/fhl_lane.lef``
+     - ``views/fhl_top.lef``, abstract with pins, obstructions on M1 to M9 and
+       the M9 supply straps
+   * - Liberty, SS (0.63 V, 100 C), TT and FF
+     - ``views/fhl_lane_{ss,tt,ff}.lib``
+     - ``views/fhl_top_{ss,tt,ff}.lib``
    * - netlist
-     - Verilog of the final netlists of the top level and of the lane
-   * - SPEF
-     - parasitics of the top level and of the lane
+     - ``views/fhl_lane.v``
+     - ``views/fhl_top.v``, with the lanes as instances of ``fhl_lane``
+   * - SPEF, each corner
+     - ``views/fhl_lane_{ss,tt,ff}.spef``
+     - ``views/fhl_top_{ss,tt,ff}.spef``, the top level only
    * - SDC
-     - constraints of each mode (``func``, ``shift``)
+     - ``views/fhl_lane.sdc``
+     - ``views/fhl_top.sdc``
 
-The SRAM macros have only a typical timing view, so every timing figure that
-passes through them is an estimate at the SS and FF corners.
+The Makefile builds every view from the repository. ``make finish-lane
+views-lane`` writes the lane's, and ``make finish-top views-top`` the
+block's, on the lane's views. ``make handoff`` brings both levels and their
+views up to date, runs flat timing and the budget table, and collects the
+hand-off set in ``build/handoff``, with one stand-alone SDC for each level
+and mode (``func``, ``shift``) and a manifest. The SDC files in the views
+are the committed constraints, which pick the budgets' reference register
+from the layout through the sign-off command's helper. The stand-alone files
+need no such helper. None of the views is committed.
+
+The block's timing views leave out path exceptions given with ``-through``
+or ``-to``, such as the bounds on the hub crossing, and can be tighter than
+the block's timing. The lane's constraints have no such exception.
+The timing views describe func mode only, and shift mode is timed from the
+netlists and SPEF files with the shift-mode constraints.
+
+Limits of the checks
+--------------------
+
+Both levels passed every check of the sign-off command (lane-r6 and top-r5).
+The checks left these parts open.
+
+* The SRAM macros have only a typical timing view, and every timing figure
+  that passes through them is an estimate at the SS and FF corners.
+* Power and drop rest on assumed SRAM power, 3 mW for each
+  ``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64`` (25.5 mW a lane,
+  204 mW in the block). The activity comes from a simulation without cell
+  delays and leaves out glitch power.
+* The sign-off command ran its DRC deck on a fifth of each die, drawn by its
+  seed, 69 of the lane's 345 windows and 684 of the block's 3,420. Markers in
+  the rules that stock blocks also break are not judged (30,580 in 11 rules
+  in the lane, 618,778 in 16 rules in the block). The kit has no antenna
+  rules.
+* The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins and no device was extracted, the SRAMs were taken as their LEF pins,
+  and the lanes in the block were traced to their pins only.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the
+  scan outputs were left out of it. The scan chains were checked by the shift
+  simulation of each level's final netlist.
+* The block was signed off on the lane's timing views. Flat timing of all
+  eight lanes, each with its parasitics, met setup by +57.1 ps at SS and hold
+  by +6.3 ps at FF in both modes (``make flat-timing``, lane-r6 in top-r9).
+* One set of extraction rules serves every corner.
