@@ -249,6 +249,10 @@ module fhl_tb;
   bit            out_prev_ready[LANES];
   bit [191:0]    out_prev_data[LANES];
   bit            out_prev_last[LANES];
+  bit            compare_readouts = 0;
+  longint        readout_base[longint];
+  int            readout_base_lane[longint];
+  int            readouts_compared = 0;
 
   prb_log        dl_log[LANES][longint];
   prb_log        ul_log[LANES][longint];
@@ -765,6 +769,9 @@ module fhl_tb;
       if (message.gaps > 0) begin
         fail($sformatf("lane %0d: %0d cycles without a beat inside a C-plane message", lane, message.gaps));
       end
+      if (message.pad != 0) begin
+        fail($sformatf("lane %0d: pad bytes of a C-plane message are %h, expected zero", lane, message.pad));
+      end
       cplane_starts[lane].push_back(message.first_cycle);
       tx_cplane_end[lane] = message.end_cycle;
       match_cplane(lane, message);
@@ -827,6 +834,7 @@ module fhl_tb;
           tx_partial[lane].bytes.push_back(data[127 - 8 * i -: 8]);
         end
         if (last) begin
+          tx_partial[lane].pad = data & ((128'h1 << (8 * int'(empty))) - 128'h1);
           tx_partial[lane].end_cycle = cycle;
           finish_message(lane, tx_partial[lane]);
           tx_partial[lane] = null;
@@ -938,6 +946,23 @@ module fhl_tb;
                 && out_offered[lane] > strobe_late(out_symbol[lane] + 1) + read_delay[lane] + 24) begin
               fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d, more than 24 cycles after UL_READ_DELAY past its strobe (%0d)",
                              lane, out_symbol[lane], out_offered[lane], strobe_late(out_symbol[lane] + 1) + read_delay[lane]));
+            end
+            // a readout that did not wait for the one before starts at the same offset from its strobe plus
+            // UL_READ_DELAY in every lane, since every lane sees the strobe in the same cycle
+            if (compare_readouts && !(ul[lane].readout_last.exists(out_symbol[lane] - 1)
+                                      && ul[lane].readout_last[out_symbol[lane] - 1] + 8 >= expected_start)) begin
+              if (!readout_base.exists(out_symbol[lane])) begin
+                readout_base[out_symbol[lane]] = out_offered[lane] - read_delay[lane];
+                readout_base_lane[out_symbol[lane]] = lane;
+              end else begin
+                readouts_compared++;
+              end
+              if (readout_base[out_symbol[lane]] != out_offered[lane] - read_delay[lane]) begin
+                fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d with UL_READ_DELAY %0d, %0d cycles off lane %0d",
+                               lane, out_symbol[lane], out_offered[lane], read_delay[lane],
+                               out_offered[lane] - read_delay[lane] - readout_base[out_symbol[lane]],
+                               readout_base_lane[out_symbol[lane]]));
+              end
             end
           end
           ul[lane].readout_started(out_symbol[lane], cycle, 0);
@@ -1183,6 +1208,8 @@ module fhl_tb;
     timer_stopped = 0;
     final_strobe = -1;
     timer_request = cycle;
+    readout_base.delete();
+    readout_base_lane.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       first_beat_after_start[lane] = -1;
       cplane_starts[lane].delete();
@@ -2235,6 +2262,7 @@ module fhl_tb;
     end
     fast_timer(1, 20);
     fast_timer(3, 8);
+    fast_timer(0, 80);
   endtask
 
   task automatic fast_timer(int settings, int slots);
@@ -2342,6 +2370,19 @@ module fhl_tb;
         endcase
         send_frame(lane, frame_from(lane, symbol_index, header, 5, 0, 0, 0), start);
       end
+      // the same faults behind a VLAN tag
+      for (int i = 0; i < 5; i++) begin
+        header = header_for(symbol_index, 100 + 5 * i, 5);
+        header.vlan_tags = 1;
+        case (i)
+          0: header.ethertype = 16'h0800;
+          1: header.revision = 4'd2;
+          2: header.message_type = 8'h02;
+          3: header.downlink = 1'b1;
+          default: header.payload_version = 3'd2;
+        endcase
+        send_frame(lane, frame_from(lane, symbol_index, header, 5, 0, 0, 0), start);
+      end
     end else begin
       // late for the previous symbol: sent after its readout passed these PRBs
       send_frame(lane, good_frame(lane, symbol_index - 1, 200, 10), strobe_late(symbol_index) + read_delay[lane] + 480);
@@ -2351,7 +2392,14 @@ module fhl_tb;
 
   task automatic test_uplink_errors();
     bit [31:0] data;
+    int delays[LANES];
     basic_lanes(100, 2, 0);
+    // even delays whose bits differ across the lanes in every position from 1 to 6
+    delays = '{34, 52, 72, 86, 108, 122, 46, 96};
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_read_delay(lane, delays[lane]);
+    end
+    compare_readouts = 1;
     start_timer(1000, 1);
     for (int symbol_index = 0; symbol_index < 4; symbol_index++) begin
       for (int lane = 0; lane < LANES; lane++) begin
@@ -2360,6 +2408,10 @@ module fhl_tb;
       end
     end
     end_phase("uplink errors", 3, 5000);
+    compare_readouts = 0;
+    if (readouts_compared < 4 * (LANES - 1)) begin
+      fail($sformatf("%0d readout starts compared across lanes, expected at least %0d", readouts_compared, 4 * (LANES - 1)));
+    end
 
     // every counter clears on a write of any value
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2376,6 +2428,38 @@ module fhl_tb;
       dl[lane].short_count = 0;
       dl[lane].extra_count = 0;
     end
+    duplicates_behind_end();
+  endtask
+
+  // frame pairs where the second repeats the last two PRBs of the first, each pair followed by a frame of the
+  // next two PRBs. a slow readout of the same set rereads its words and holds back the write queue. a frame end
+  // is then at times still queued when the next frame's first PRB is parsed, and only the PRB range of that end
+  // decides whether the PRB is owned.
+  task automatic duplicates_behind_end();
+    rx_job job;
+    int first;
+    int prbs;
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_ready_every[lane] = 3;
+    end
+    start_timer(2000, 1);
+    for (int symbol_index = 0; symbol_index < 4; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (symbol_index >= 1) begin
+          for (int k = 0; k < 12; k++) begin
+            first = 100 + 14 * k;
+            prbs = 2 + (k + lane) % 7;
+            job = good_frame(lane, symbol_index - 1, first, prbs);
+            job.gap_before = (3 * k + lane + symbol_index) % 8;
+            send_frame(lane, job, strobe_late(symbol_index) + 40);
+            send_frame(lane, good_frame(lane, symbol_index - 1, first + prbs - 2, 2), strobe_late(symbol_index) + 40);
+            send_frame(lane, good_frame(lane, symbol_index - 1, first + prbs, 2), strobe_late(symbol_index) + 40);
+          end
+        end
+        send_frame(lane, good_frame(lane, symbol_index, 0, 90), strobe_late(symbol_index) + 40);
+      end
+    end
+    end_phase("duplicates behind a frame end", 3, 4000);
   endtask
 
   task automatic test_late_readout();
@@ -2646,6 +2730,68 @@ module fhl_tb;
     if (!latency_entries.exists(0) || !latency_entries.exists(2)) begin
       fail("no latency sample with the first section at table entry 0 or 2");
     end
+    back_to_back_walks();
+    sequence_wrap();
+  endtask
+
+  // more than 256 U-plane messages without a reset take the sequence number through every bit and a wrap
+  task automatic sequence_wrap();
+    section_t entries[$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      entries.delete();
+      for (int e = 0; e < 8; e++) begin
+        entries.push_back(section(1, 16 * lane + e, 30 * e, 1, 0, 14));
+      end
+      write_table(lane, entries);
+      enable_lane(lane, lane % 2 == 1);
+    end
+    start_timer(1000, 1);
+    for (int symbol_index = 0; symbol_index < 3; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 11; i++) begin
+          downlink_symbol(lane, symbol_index, strobe_late(symbol_index) + 60, 8, 0, 0);
+        end
+      end
+    end
+    end_phase("sequence wrap", 2, 4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dl[lane].uplane_count < 256) begin
+        fail($sformatf("lane %0d: only %0d U-plane messages since rst_n, so the sequence number did not wrap", lane,
+                       dl[lane].uplane_count));
+      end
+    end
+  endtask
+
+  // short symbols back to back. each walk of the U-plane builder then begins while reads of entries past the
+  // last one of the walk before are still returning, and those entries hold downlink sections that must not be sent.
+  task automatic back_to_back_walks();
+    section_t entries[$];
+    section_t entry;
+    for (int lane = 0; lane < LANES; lane++) begin
+      disable_lane(lane);
+      entries.delete();
+      entries.push_back(section(1, 16 * lane + 1, 0, 2, 0, 14));
+      for (int e = 1; e < 11; e++) begin
+        entry = section(1, 16 * lane + 2, 10 * e, 2, 0, 14);
+        entry.enable = 0;
+        entries.push_back(entry);
+      end
+      write_table(lane, entries);
+      for (int e = 11; e < 14; e++) begin
+        table_write(lane, e, 64'(section(1, 16 * lane + e, 20 * e, 2, 0, 14)));
+      end
+      enable_lane(lane, lane % 2 == 1);
+    end
+    start_timer(1000, 1);
+    for (int symbol_index = 0; symbol_index < 3; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 0; i < 3; i++) begin
+          downlink_symbol(lane, symbol_index, strobe_late(symbol_index) + 60, 2, 0, 0);
+        end
+      end
+    end
+    end_phase("back-to-back walks", 2, 4000);
   endtask
 
   task automatic start_traffic(int symbols, int prbs);
@@ -2764,6 +2910,57 @@ module fhl_tb;
     start_timer(1000, 1);
     start_traffic(2, 240);
     end_phase("after the second rst_n", 1, 4000);
+    reset_with_skid();
+  endtask
+
+  // rst_n while mac_rx_ready is low, with a beat waiting in the parser's skid entry. every lane gets frames of
+  // the same layout into the set being read out, and the write queues then tend to stall in the same cycles.
+  // the reset must drop the waiting beat, and the first frame after it must be taken whole.
+  task automatic reset_with_skid();
+    bit [LANES-1:0] covered;
+    bit [LANES-1:0] waiting;
+    longint deadline;
+    int attempts;
+    covered = 0;
+    attempts = 0;
+    while (covered != '1 && attempts < 6) begin
+      attempts++;
+      basic_lanes(GRID_PRBS, 7, 0);
+      start_timer(1000, 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 8; k++) begin
+          send_frame(lane, good_frame(lane, 0, 32 * k, 32), strobe_late(1) + 40);
+        end
+      end
+      wait_until(strobe_late(1) + 40);
+      deadline = cycle + 600;
+      waiting = 0;
+      while (cycle < deadline && (waiting & ~covered) == 0) begin
+        @(negedge core_clk);
+        waiting = ~mac_rx_ready & mac_rx_valid;
+      end
+      covered |= waiting;
+      #0.25;
+      note($sformatf("rst_n with mac_rx_ready low on lanes %b", waiting));
+      pulse_reset(1, 0, 16.0);
+      wait_cycles(20);
+      basic_lanes(GRID_PRBS, 7, 0);
+      start_timer(1000, 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_frame(lane, good_frame(lane, 0, 10, 40), strobe_late(0) + 60);
+        send_frame(lane, good_frame(lane, 1, 50, 40), strobe_late(1) + 60);
+      end
+      end_phase($sformatf("after rst_n with beats in the skid entries (%0d)", attempts), 1, 4000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (ul_last_data[lane] != 80) begin
+          fail($sformatf("lane %0d: %0d PRBs read out with data after rst_n with a beat in the skid entry, expected 80",
+                         lane, ul_last_data[lane]));
+        end
+      end
+    end
+    if (covered != '1) begin
+      fail($sformatf("mac_rx_ready was low at rst_n only on lanes %b", covered));
+    end
   endtask
 
   task automatic test_reset_ctrl();

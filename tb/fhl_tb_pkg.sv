@@ -84,6 +84,7 @@ package fhl_tb_pkg;
     longint  ready_low;
     longint  table_request;
     int      gaps;
+    bit [127:0] pad;
 
     function new();
       gaps = 0;
