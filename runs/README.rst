@@ -101,14 +101,14 @@ Area is the standard-cell area in um2.
    * - `top-r6 to r9 <top-r9.rst>`_
      - ``fhl_top``
      - b62eed3
-     - GDS; stations at the lanes' pins (r6), output hold margin (r7 to r9); r9 sign-off timing
+     - GDS; stations at the lanes' pins (r6), output hold margin (r7 to r9); r9 whole sign-off run with release bars: SIGNOFF PASS
      - +70.3
      - 0
      - +5.0
      - 0
-     - 0, not run
+     - 0, 0 on 684 of 3,420 windows
      - 45,481
-     -
+     - 6,036
    * - `rebuild <rebuild.rst>`_
      - both
      - f2eb9a0, 265744e
@@ -120,3 +120,25 @@ Area is the standard-cell area in um2.
      - 0
      - 41,063, 42,901
      - 6,355, 5,912
+   * - `release 1.0 <release.rst>`_
+     - both
+     - 6deb219
+     - whole sign-off runs with release bars: SIGNOFF PASS at both levels
+     - +49.0, +70.3
+     - 0
+     - +5.4, +5.0
+     - 0
+     - 0, 0
+     - 41,063, 45,481
+     - 6,355, 6,036
+   * - `DRC draws <drc.rst>`_
+     - both
+     - 6deb219
+     - sign-off DRC on four more draws of the lane and one more of the top
+     -
+     -
+     -
+     -
+     - 0 on each draw
+     -
+     -

@@ -1,0 +1,132 @@
+Release 1.0
+===========
+
+Release 1.0 holds the lane of run lane-r6 and the top of run top-r9. Both
+levels were judged by whole runs of the sign-off command with its release
+bars (``signoff run -j N --release signoff/NAME.toml``), the lane first, so
+that the top's levels check read the lane's own run. The figures that these
+runs compare with were renewed beforehand in ``runs/signoff.csv`` by runs of
+their own with ``--record`` on the checks that give them, since a release
+run compares with the record and cannot write it.
+
+Release runs
+------------
+
+Both runs were made in the working tree at commit 6deb219, which differed
+from it only in the README, this record and the hand-off set's run name. Its
+layouts are those of lane-r6 and top-r9. Lines of the two runs' output:
+
+::
+
+   PASS  slack        42 of 42 items passed, 141 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  bench        15 of 15 items passed, 616 s
+   PASS  coverage     3 of 3 items passed, 735 s
+   PASS  gatesim      24 of 24 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 842 s
+   PASS  mutants      2 of 2 items passed, 910 s
+   PASS  ir           2 of 2 items passed, 979 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fhl_lane: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+   PASS  slack        45 of 45 items passed, 132 s
+   PASS  bench        16 of 16 items passed, 320 s
+   PASS  coverage     3 of 3 items passed, 342 s
+   PASS  gatesim      24 of 24 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 780 s
+   PASS  mutants      2 of 2 items passed, 842 s
+   PASS  ir           2 of 2 items passed, 972 s
+   PASS  drc          3 of 3 items passed, 1890 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fhl_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+   faults
+
+Neither run held any item open: the release bars fail an open item, and
+``signoff/pending`` has no row. The checks marked not applicable are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - level
+     - reason given by the command
+   * - frozen
+     - both
+     - the configuration freezes nothing (no ECO was asked for)
+   * - rebuilt
+     - both
+     - no view is listed as rebuilt
+   * - antenna
+     - both
+     - the kit has no antenna rules
+   * - levels
+     - lane
+     - the lane holds no hardened block
+   * - faults
+     - both
+     - no planted fault is listed
+
+Main figures of the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fhl_lane``
+     - ``fhl_top``
+   * - setup slack at SS, ps
+     - +49.0
+     - +70.3
+   * - hold slack at FF, ps
+     - +5.4
+     - +5.0
+   * - clock latency at SS, ps
+     - 230.6
+     - 552.8
+   * - clock skew, ps
+     - 34.9
+     - 39.3
+   * - cells at synthesis
+     - 29,517
+     - 23,741
+   * - cells placed and routed, without taps
+     - 41,063
+     - 45,481
+   * - standard-cell area, um2
+     - 6,355
+     - 6,036
+   * - die area, um2
+     - 33,402
+     - 326,361
+   * - wire length, um
+     - 409,299
+     - 422,163
+   * - power at TT on the workload, mW (estimate)
+     - 63.8
+     - 528.3
+   * - static IR drop, worst rail, % (estimate)
+     - 0.54
+     - 1.57
+   * - DRC markers judged, on the sampled windows
+     - 0
+     - 0
+   * - mutants caught, all, %
+     - 96.7
+     - 93.3
+   * - lines and branches covered, %
+     - 100, 100
+     - 100, 100
+   * - bench cycles of the workload
+     - 18,104
+     - 18,104
+
+The project's own checks (``make project-checks``: the floorplan check, the
+scan shift simulation of both levels' final netlists, the four-state check,
+flat timing, the budget table and the top checks) passed on the same layouts
+in the working tree at commit 347e455, and ``make handoff`` wrote the
+hand-off set at commit 6deb219 with every timing difference at 0.000 ps.
