@@ -7,8 +7,8 @@ contains eight fronthaul lanes in a row, ``u_lane0`` at the west end to
 edge, below the lanes. The ports and registers are specified in the interface
 specification (Interfaces of the lane array), and the floorplan, clocks and
 budgets are derived in the plan (Lane array plan). Each figure below names
-the run that produced it. Lane-r6 is the lane and top-r5 the assembled block
-built on the lane's views, both signed off.
+the run that produced it. Lane-r6 is the lane and top-r9 the assembled block
+built on the lane's views, both signed off for release 1.0.
 
 Placement
 ---------
@@ -21,7 +21,7 @@ block's source lies at the west end and its sink at the east end.
 
 Each lane is 227.826 x 146.61 um and is placed in R0 with its lower left
 corner at x = 9.504 + 235.872 n um and y = 22.08 um (n = 0 to 7), which
-leaves channels 8.046 um wide between the lanes (top-r5). The channels
+leaves channels 8.046 um wide between the lanes (top-r9). The channels
 contain no cells and belong to the block.
 
 The block routes its signals on M2 to M7 and uses M8 and M9 for its supply
@@ -32,7 +32,7 @@ Pins
 ----
 
 Every signal pin lies on the die edge. The table gives the pins of the
-abstract of top-r5 by edge and layer, with the span of their centres along
+abstract of top-r9 by edge and layer, with the span of their centres along
 the edge from the west end (north and south) or from the south end (west and
 east).
 
@@ -105,19 +105,19 @@ clock tree path.
      - x = 948.78 um
      - 1.0 GHz
      - 100 MHz
-     - 560.4, 432.9, 360.2 ps
-     - 484 to 574 ps, 311 to 377 ps
-     - within 20.6 ps, 4,682 port registers
+     - 552.8, 426.3, 354.2 ps
+     - 482 to 564 ps, 310 to 369 ps
+     - within 8.4 ps, 4,682 port registers
    * - ``ctrl_clk``
      - x = 925.36 um
      - 250 MHz, asynchronous to ``core_clk``
      - 100 MHz
-     - 551.5, 428.4, 356.7 ps
-     - 528 to 552 ps, 344 to 358 ps
-     - within 1.2 ps, 85 port registers
+     - 549.3, 428.4, 358.0 ps
+     - 516 to 539 ps, 337 to 350 ps
+     - within 1.1 ps, 85 port registers
 
-The arrivals and spreads are those of the sign-off run of top-r5. The clock
-tree paths are read from the Liberty views of top-r5 for a rising edge at
+The arrivals and spreads are those of the release sign-off run of top-r9.
+The clock tree paths are read from the Liberty views of top-r9 for a rising edge at
 zero input slew. Inside the lane, ``core_clk`` reaches the registers 230.6,
 169.6 and 136.0 ps after the lane's pin at SS, TT and FF, with the lane's
 port registers within 18.5 ps of that mean at SS (lane-r6).
@@ -180,7 +180,7 @@ Scan
 The block has 68 chains, stitched inside it. Lockup latches stand wherever a
 chain passes from one clock to the other, and the reset synchronizer stages
 are left out of the chains. The chain lengths are those of the stitching
-reports of lane-r6 and top-r5.
+reports of lane-r6 and top-r9.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ reports of lane-r6 and top-r5.
 A load takes 2,135 shift cycles. Shift runs at 100 MHz, with
 2.0 ns of the 10 ns period given to the chip on ``scan_in`` and
 ``scan_out``. The shift simulation of the top's final netlist passes all 68
-chains (top-r5).
+chains (top-r9).
 
 During capture (``scan_en`` 0, ``test_mode`` 1) the two clock pins are driven
 separately, and only one of ``core_clk`` and ``ctrl_clk`` is pulsed in each
@@ -379,7 +379,7 @@ The block has one supply, VDD and VSS, and its drop is judged at the typical
 corner's 0.70 V. The chip feeds it from the bump array above it, with each
 rail's bumps 50 um apart in both directions. Each bump lands on the block's
 M9 straps through a 16 um pad. The drop below holds only for these bump
-positions, measured from the block's lower left corner (top-r5).
+positions, measured from the block's lower left corner (top-r9).
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +415,7 @@ estimate on the testbench workload at TT.
      - 528.3 mW, of which 18.0 mW outside the lanes
      - 1.41% (9.85 mV, at ``u_lane1``)
      - 1.57% (11.0 mV, at ``u_lane0``)
-     - top-r5
+     - top-r9
 
 The block's drop is computed with every lane drawing the 63.8 mW of lane-r6
 from its M6 pins at the lane's middle. Added in series, the two levels give 1.95% on
@@ -459,11 +459,15 @@ The Makefile builds every view from the repository. ``make finish-lane
 views-lane`` writes the lane's, and ``make finish-top views-top`` the
 block's, on the lane's views. ``make handoff`` brings both levels and their
 views up to date, runs flat timing and the budget table, and collects the
-hand-off set in ``build/handoff``, with one stand-alone SDC for each level
-and mode (``func``, ``shift``) and a manifest. The SDC files in the views
-are the committed constraints, which pick the budgets' reference register
-from the layout through the sign-off command's helper. The stand-alone files
-need no such helper. None of the views is committed.
+hand-off set in ``build/handoff``, with one stand-alone SDC for each level,
+mode (``func``, ``shift``) and corner, and a manifest with each file's
+SHA-256. The SDC files in the views are the committed constraints, which pick
+the budgets' reference register from the layout through the sign-off
+command's helper. The stand-alone files need no such helper: each names as
+``-reference_pin`` the register that the helper picked on the final layout at
+that corner, and times each level within 0.5 ps of the committed constraints
+(0.000 ps at every corner and mode of lane-r6 and top-r9). None of the views
+is committed.
 
 The block's timing views leave out path exceptions given with ``-through``
 or ``-to``, such as the bounds on the hub crossing, and can be tighter than
@@ -474,7 +478,8 @@ netlists and SPEF files with the shift-mode constraints.
 Limits of the checks
 --------------------
 
-Both levels passed every check of the sign-off command (lane-r6 and top-r5).
+Both levels passed every check of the sign-off command with its release bars
+(lane-r6 and top-r9).
 The checks left these parts open.
 
 * The SRAM macros have only a typical timing view, and every timing figure
@@ -486,7 +491,7 @@ The checks left these parts open.
 * The sign-off command ran its DRC deck on a fifth of each die, drawn by its
   seed, 69 of the lane's 345 windows and 684 of the block's 3,420. Markers in
   the rules that stock blocks also break are not judged (30,580 in 11 rules
-  in the lane, 618,778 in 16 rules in the block). The kit has no antenna
+  in the lane, 615,192 in 16 rules in the block). The kit has no antenna
   rules.
 * The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins and no device was extracted, the SRAMs were taken as their LEF pins,
