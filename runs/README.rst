@@ -142,3 +142,14 @@ Area is the standard-cell area in um2.
      - 0 on each draw
      -
      -
+   * - `hand-off set <handoff.rst>`_
+     - both
+     - 6deb219
+     - ``make handoff``: 34 files, stand-alone constraints within 0.000 ps of the committed ones
+     -
+     -
+     -
+     -
+     -
+     -
+     -
