@@ -19,13 +19,17 @@ grid and counted the windows that the draws cover together.
    lane, seed 104                 69     11               0          31192
    together                      157 of 345 (45.5%)
 
-On the top, the default draw of the release run (684 windows, 615,192 stock
-markers) and the draw of seed 101 (684 windows, 615,819 stock markers) found
-no judged marker.
+.. code-block:: text
+
+   run                       windows    new  judged markers  stock markers
+   top, default                  684    684               0         615192
+   top, seed 101                 684    386               0         615819
+   together                     1070 of 3420 (31.3%)
 
 No draw found a judged marker. Each draw's markers in the rules that stock
 blocks also break are not judged, and are counted in the last column. The
-draws overlap more than independent draws of one fifth would (five such draws
-would be expected to cover about two thirds of the windows), so the draw
-appears to favour some windows. The windows that no draw covered were not
+lane's draws overlap more than independent draws of one fifth would (five
+such draws would be expected to cover about two thirds of the windows), so
+the draw appears to favour some windows. The top's two cover about what two
+independent draws would (36%). The windows that no draw covered were not
 checked.
