@@ -122,8 +122,9 @@ Area is the standard-cell area in um2.
      - 6,355, 5,912
    * - `release 1.0 <release.rst>`_
      - both
-     - 6deb219
-     - whole sign-off runs with release bars: SIGNOFF PASS at both levels
+     - 6deb219, 93c82a0
+     - whole sign-off runs with release bars: SIGNOFF PASS at both levels;
+       ``make signoff`` from a clean checkout of 93c82a0: SIGNOFF PASS, every project check passes
      - +49.0, +70.3
      - 0
      - +5.4, +5.0

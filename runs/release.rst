@@ -130,3 +130,56 @@ scan shift simulation of both levels' final netlists, the four-state check,
 flat timing, the budget table and the top checks) passed on the same layouts
 in the working tree at commit 347e455, and ``make handoff`` wrote the
 hand-off set at commit 6deb219 with every timing difference at 0.000 ps.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone of the release commit
+(93c82a0, tag ``v1.0``) with an empty build folder, followed by
+``make handoff THREADS=4``. ``.ci/run`` ran beside them in another fresh
+clone with an empty home folder, two steps at a time of three threads each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make signoff``
+     - exit 0: both levels to GDS and views, the sign-off command on each,
+       the project's checks
+     - 75 minutes
+   * - ``make handoff``
+     - exit 0: 34 files, manifest from a clean tree at 93c82a0
+     - 43 seconds, on the builds of ``make signoff``
+   * - ``.ci/run``
+     - 8 of 8 steps passed
+     - 17 minutes
+
+::
+
+   SIGNOFF PASS fhl_lane: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS fhl_top: 29 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+   check_floorplan: all passed
+   scan: PASS, 8 chains, 1206 bits each, 2348 shift cycles
+   scan: PASS, 68 chains, 2199 bits each, 4334 shift cycles
+   xprop: PASS, 302317 samples from reset to 2000 cycles of traffic, none unknown (top_xprop_tb, 0 s)
+   xprop: PASS, 16168 samples from reset to 2000 cycles of traffic, none unknown (lane_xprop_tb, 1 s)
+   flat timing: PASS, 4 of 4 sessions read
+   budget table: PASS, written to build/levels/budget_table.rst
+   top checks: PASS, 0 failed
+
+The clone has no copy of the specification's locked files, so its lock check
+had nothing to compare and is not applicable there; ``signoff lock`` passed
+in the working tree, and the release runs above include the lock check. Its
+record checks found every main figure within 2% of ``runs/signoff.csv``.
+
+Compared with the working tree, the final DEF of each level, both
+synthesized netlists and the FF timing views are identical byte for byte, as
+are the budget table, the flat timing summary and every stand-alone SDC of
+the hand-off set. The GDS files differ in their header dates only, as in
+earlier rebuilds. Every figure of the README's targets table was found
+again, so there is no difference to list.
+
