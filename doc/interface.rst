@@ -316,6 +316,13 @@ register and four cycles later for a table read or a high-half table write.
 ``hub_rdata`` is zero in every cycle without ``hub_ack``. The
 hub sends no command to a lane that has not answered its last one.
 
+A register write with ``hub_req`` in cycle h takes effect in cycle h + 1. A
+counter that it clears counts, from zero, the events of cycle h + 1 on, and a
+new ``LANE_CTRL`` applies to the strobes on the lane's ``sym_strobe`` from
+cycle h + 1 on. The lane takes a strobe one cycle after it is on
+``sym_strobe``, so a strobe there in cycle h is counted after the clear of a
+write in cycle h, and one in cycle h - 1 is cleared.
+
 Lane registers
 ~~~~~~~~~~~~~~
 
@@ -454,6 +461,13 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - counter
      - 0
      - PRBs beyond the sections of their symbol, dropped
+   * - 0x01E
+     - ``DL_CPLANE_LOST``
+     - counter
+     - 0
+     - strobes whose C-plane walk never started because a later strobe
+       replaced them (from release 1.2; the offset reads zero in releases
+       1.0 and 1.1)
 
 Section table
 ~~~~~~~~~~~~~
@@ -609,13 +623,30 @@ is sent as PRBs of zeros (exponent 0), and ``DL_SHORT`` counts the symbol.
 PRBs of a symbol beyond its sections are dropped and counted in ``DL_EXTRA``.
 A symbol with no downlink section drops all its PRBs.
 
-At each strobe, while ``LANE_CTRL`` bit 2 is 1, the C-plane builder walks the
-table and sends one C-plane message, uplink or downlink, for each enabled
+Each strobe that the lane takes while ``LANE_CTRL`` bit 2 is 1 starts a walk
+of the table, unless a later strobe replaces it first. The C-plane builder
+sends one C-plane message, uplink or downlink, for each enabled
 entry whose ``start_symbol`` equals ``sym_symbol``, with numSymbol taken from
 ``num_symbol`` and dataDirection from the entry's ``downlink`` bit. The symbol
 number is captured at the strobe. A strobe during a walk waits and starts a
 new walk once the old walk has ended and its last message has been built.
-Only one strobe waits: a further strobe replaces the waiting one.
+Only one strobe waits: a further strobe replaces the waiting one, which then
+gets no walk and no message, and ``DL_CPLANE_LOST`` counts it. The walk of a
+waiting strobe begins in the first cycle in which the last beat of the
+previous walk's last message stands in the builder's output register, offered
+to the egress, so back-pressure on ``mac_tx`` delays it. A strobe taken in the
+cycle in which the waiting strobe's walk begins replaces nothing. That walk
+begins with the earlier number, and the new strobe waits. Whatever the
+timing, from a core reset on, with no clearing write, ``DL_CPLANE_LOST``
+equals the strobes taken while bit 2 was 1, less the walks begun and less a
+strobe still waiting.
+
+Bit 2 is sampled at each strobe alone. A strobe while bit 2 is 0 starts no
+walk, replaces no waiting strobe and leaves its symbol number unused, so a
+strobe that waits keeps its own number. Clearing bit 2 ends no walk and drops
+no waiting strobe, since each of them was accepted while the bit was 1. A
+core reset ends a walk and drops a waiting strobe without counting it, and
+clears ``DL_CPLANE_LOST``.
 
 ``numPrbc`` and ``numPrbu`` carry the table's ``num_prb`` as written (0 for
 273 PRBs). The VLAN bit is sampled when a message starts. Sequence numbers
@@ -626,8 +657,10 @@ zero. Two U-plane messages in a row have one idle cycle between them.
 ``DL_PRBS`` counts a PRB when it enters the compressed PRB register, zero PRBs
 of a short symbol excepted. ``DL_UPLANE`` and ``DL_CPLANE`` count a message
 when its last beat is transferred, ``DL_SHORT`` counts a symbol at its first
-zero PRB and ``DL_EXTRA`` counts every dropped PRB. Clearing ``LANE_CTRL`` bit
-0 only stops the lane taking beats, and a U-plane message already started
+zero PRB and ``DL_EXTRA`` counts every dropped PRB. ``DL_CPLANE_LOST``
+counts in the cycle in which the lane takes the replacing strobe, one cycle
+after it is on the lane's ``sym_strobe``. Clearing
+``LANE_CTRL`` bit 0 only stops the lane taking beats, and a U-plane message already started
 waits for its PRBs, holding the egress, until the symbol's IQ ends.
 
 A symbol's table walk starts in the cycle after its first beat is in the

@@ -950,6 +950,74 @@ outputs (``make hold-cells``, top-r10).
 .. top: 23,741 cells in the synthesis report, 8 of them lane blocks; 3 cells (0.0%) split between units
 .. scan flops swapped in place: lane 9,136, top 8,540; scan output ties taken out: lane 1, top 1
 
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 adds the counter ``DL_CPLANE_LOST`` (offset 0x01E) and settles
+the strobe rules of the C-plane builder (Interfaces of the lane array,
+Downlink). It is built as an engineering change on the routed databases of
+release 1.1, which the frozen flow still rebuilds. The RTL, model and
+testbench changes are patches in ``eco/``, applied by make to a copy in
+``build/eco1/src``.
+
+The RTL change is small. ``cp_builder`` accepts a strobe only while
+``LANE_CTRL`` bit 2 is 1 (``strobe_taken``), loads the waiting symbol number
+on that strobe alone, and raises ``ev_cplane_lost`` when a taken strobe finds
+another waiting whose walk does not begin in that cycle. ``lane_regs`` counts
+the event in a fifteenth counter and returns it at offset 0x01E.
+
+The lane change is made on lane-r7's routed database by a script that finds
+every object by name or connection. The logic that the change needs is
+written once on the frozen netlist's own registers (``eco/lane_delta.v``) and
+synthesized alone, and its cells are copied into the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - connects to
+     - placed near
+   * - 32 counter flops, swapped to scan flops
+     - the leaf net and scan enable of the nearest flop on an ungated leaf
+       (at most four new flops a leaf), and groups of four in the chains
+       that pass the register block, at the links whose two ends lie
+       nearest
+     - the other counters of ``u_lane_regs``
+   * - increment, clear and reset of the counter
+     - ``cmd_valid``, ``cmd_we``, ``cmd_addr``, the reset synchronizer's last
+       stage and ``test_mode``
+     - the counter flops
+   * - read select, one OR term per bit
+     - the D pin of each ``hub_rdata`` flop
+     - the ``hub_rdata`` flops
+   * - event term
+     - ``strobe_q`` (through its buffer tree), ``cfg_cp_enable``,
+       ``strobe_pending``, ``walk_active``, ``found_valid`` and
+       ``msg_valid``
+     - ``cp_builder``'s control flops
+   * - ``strobe_taken`` and its complement
+     - ``strobe_q``'s tree net that fed the load selects, and in their place
+       the load and hold selects of the 22 ``pending_number`` multiplexers
+     - the ``pending_number`` flops
+
+New cells take free sites next to their pins. Existing cells are locked, and
+fill and decap cells are removed only where a new cell stands, each listed.
+The clock root and the SRAM clock source carry the lane's worst IR drop, and
+the stage fails if a new cell stands within 20 um of them. The new and
+reconnected nets are routed incrementally. Timing is then repaired with every
+other net and cell held (the stage fails if an existing cell changes), setup
+at SS and hold at FF in both modes, in the flow's session with both corners.
+Sign-off then reads hold at FF alone. The ECO'd lane's GDS and views go to
+``build/fhl_lane_eco1``, each timing view written in a session of its own
+corner.
+
+The top of release 1.2 is top-r10 with the ECO'd lane's views in all eight
+places. Its hold at FF is repaired on top-r10's routed database, in one
+session for each mode with the fast corner alone and on sign-off's own
+reading of the parasitics, and only at ends under +5.0 ps, by hold cells in
+free sites. No cell moves, and setup at SS is checked after the repair. The
+result goes to ``build/fhl_top_eco1``.
+
 Targets
 -------
 
