@@ -105,3 +105,79 @@ equiv-lane-eco: $(ECO_LANE_BUILD)/final.gds
 	$(ECO_LANE_ENV) RTL_FILES="$(ECO_LANE_RTL)" SYNTH_NETLIST=$(ECO_LANE_BUILD)/synth.v EQUIV_TOP=$(LANE) \
 	  EQUIV_DB=$(ECO_LANE_BUILD)/final.odb EQUIV_CLOCKS=core_clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
 	  $(EQUIV_RUN) build/$(ECO_NAME)/equiv
+
+# top: top-r10's routed database with the changed lane's views in all eight places, and its hold repaired at FF
+ECO_TOP := $(TOP)_$(ECO_NAME)
+ECO_TOP_BUILD := build/$(ECO_TOP)
+ECO_TOP_REPORTS := $(ECO_TOP_BUILD)/reports
+ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/views
+ECO_TOP_LANE_FILES = $(addprefix $(ECO_LANE_VIEWS)/$(LANE),.lef _ss.lib _tt.lib _ff.lib _ss_clock.txt _tt_clock.txt _ff_clock.txt)
+ECO_TOP_ENV = FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(ECO_TOP_BUILD) REPORT_DIR=$(ECO_TOP_REPORTS) SDC_FILE=$(TOP_SDC) \
+  THREADS=$(THREADS) LANE_VIEW_DIR=$(ECO_LANE_VIEWS) LANE_FLOW_DIR=$(LANE_FLOW) START_DIR=$(TOP_BUILD)
+
+# sign-off's own parasitics of top-r10, which the hold repair reads for the nets that it leaves alone
+ECO_TOP_START := build/signoff/$(TOP)-start
+.PHONY: eco-top-eco finish-top-eco views-top-eco
+
+$(ECO_TOP_BUILD)/start.sum: $(TOP_BUILD)/final.gds $(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS) FORCE
+	$(call content_sum,$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(LANE_VIEWS)/$(LANE).lef $(LANE_LIBS) $(TOP_SDC) \
+	  signoff/$(TOP).toml)
+
+$(ECO_TOP_START)/parasitics/FF.spef: $(ECO_TOP_BUILD)/start.sum
+	@echo "$(ECO_TOP): parasitics of $(TOP) from sign-off"
+	@$(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --only parasitics --out $(ECO_TOP_START) \
+	  > $(ECO_TOP_BUILD)/start_parasitics.log 2>&1 || { tail -n 20 $(ECO_TOP_BUILD)/start_parasitics.log; exit 1; }
+	@test -s $@ || { echo "$(ECO_TOP): sign-off wrote no $@"; exit 1; }
+	@touch $@
+
+# $(1) tool command, $(2) script, $(3) log, as top_stage in the change's build folder
+define eco_top_stage
+	@mkdir -p $(ECO_TOP_REPORTS)
+	@echo "$(ECO_TOP): $(basename $(notdir $(3)))"
+	@$(ECO_TOP_ENV) $(1) $(2) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+	@touch $@
+endef
+
+eco-top-eco: $(ECO_TOP_BUILD)/eco.odb
+finish-top-eco: $(ECO_TOP_BUILD)/final.gds
+ECO_TOP_LIBS := $(foreach corner,ss tt ff,$(ECO_TOP_VIEWS)/$(TOP)_$(corner).lib)
+views-top-eco: $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_LIBS)
+
+$(ECO_TOP_BUILD)/eco.sum: $(ECO_TOP_START)/parasitics/FF.spef $(ECO_TOP_LANE_FILES) FORCE
+	$(call content_sum,$(TOP_BUILD)/final.odb $(ECO_TOP_START)/parasitics/FF.spef $(ECO_TOP_START)/parasitics/SS.spef \
+	  $(ECO_TOP_LANE_FILES) $(TOP_SDC) $(addprefix $(LANE_FLOW)/,clock.tcl) \
+	  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl eco1.tcl eco1_timing.tcl) tools/pnr_hooks.tcl)
+
+$(ECO_TOP_BUILD)/eco.odb: $(ECO_TOP_BUILD)/eco.sum
+	$(call eco_top_stage,SIGNOFF_MODE=func SIGNOFF_DIR=$(ECO_TOP_START) $(PNR_RUN),$(TOP_FLOW)/eco1.tcl,$(ECO_TOP_REPORTS)/eco1.log)
+	@cat $(ECO_TOP_REPORTS)/eco1_timing.txt
+
+$(ECO_TOP_BUILD)/final.sum: $(ECO_TOP_BUILD)/eco.odb $(ECO_LANE_BUILD)/final.gds FORCE
+	$(call content_sum,$< $(ECO_LANE_BUILD)/final.gds $(addprefix $(TOP_FLOW)/,setup.tcl finish.tcl gds.py))
+
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/final.sum
+	$(call eco_top_stage,PYTHON_EXE=$(PYTHON_EXE) LANE_GDS=$(ECO_LANE_BUILD)/final.gds $(PNR_RUN),$(TOP_FLOW)/finish.tcl,$(ECO_TOP_REPORTS)/finish.log)
+	@cat $(ECO_TOP_REPORTS)/final_checks.txt $(ECO_TOP_REPORTS)/final_gds.txt
+
+$(ECO_TOP_VIEWS)/$(TOP).lef: $(ECO_TOP_BUILD)/final.gds $(TOP_SDC) $(ECO_TOP_LANE_FILES) $(addprefix $(TOP_FLOW)/,setup.tcl views.tcl)
+	$(call eco_top_stage,VIEW_DIR=$(ECO_TOP_VIEWS) $(PNR_RUN),$(TOP_FLOW)/views.tcl,$(ECO_TOP_REPORTS)/views.log)
+
+$(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_BUILD)/final.gds $(TOP_SDC) $(ECO_TOP_LANE_FILES) $(addprefix $(TOP_FLOW)/,setup.tcl views.tcl)
+	$(call eco_top_stage,VIEW_DIR=$(ECO_TOP_VIEWS) VIEW_CORNER=$(call upper_corner,$*) $(PNR_RUN),$(TOP_FLOW)/views.tcl,$(ECO_TOP_REPORTS)/views_$*.log)
+
+# project checks of release 1.2, on the changed databases
+# the top's chains are the same as top-r10's, since its change adds only hold cells
+.PHONY: project-checks-eco check-floorplan-lane-eco
+
+check-floorplan-lane-eco: $(ECO_LANE_BUILD)/final.gds
+	@$(ECO_LANE_ENV) CHECK_DEF=$(ECO_LANE_BUILD)/final.def $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read '
+
+ECO_CHECK_VARS = LANE_NETLIST=$(ECO_LANE_VIEWS)/$(LANE).v LANE_REPORTS=$(ECO_LANE_REPORTS) \
+  TOP_NETLIST=$(ECO_TOP_VIEWS)/$(TOP).v TOP_REPORTS=$(TOP_REPORTS) XPROP_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))" \
+  CHECKS_BUILD=build/checks-$(ECO_NAME) LEVELS_BUILD=build/levels-$(ECO_NAME) \
+  LEVELS_LANE_DB=$(ECO_LANE_BUILD)/final.odb LEVELS_TOP_DB=$(ECO_TOP_BUILD)/final.odb \
+  LEVELS_LANE_SPEF_ss=$(ECO_LANE_VIEWS)/$(LANE)_ss.spef LEVELS_LANE_SPEF_ff=$(ECO_LANE_VIEWS)/$(LANE)_ff.spef
+
+project-checks-eco: views-lane-eco views-top-eco
+	$(MAKE) --no-print-directory -k check-floorplan-lane-eco
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) scan-check-lane scan-check-top xprop-check flat-timing budget-table top-checks
