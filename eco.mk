@@ -181,3 +181,17 @@ ECO_CHECK_VARS = LANE_NETLIST=$(ECO_LANE_VIEWS)/$(LANE).v LANE_REPORTS=$(ECO_LAN
 project-checks-eco: views-lane-eco views-top-eco
 	$(MAKE) --no-print-directory -k check-floorplan-lane-eco
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) scan-check-lane scan-check-top xprop-check flat-timing budget-table top-checks
+
+# hand-off set of release 1.2, from the changed databases
+# the sub-make takes the changed builds as the levels' own, so their final layouts are marked old, which keeps it
+# from the frozen flow's rules for them
+ECO_HANDOFF_VARS = LANE_BUILD=$(ECO_LANE_BUILD) LANE_VIEWS=$(ECO_LANE_VIEWS) TOP_BUILD=$(ECO_TOP_BUILD) \
+  TOP_VIEWS=$(ECO_TOP_VIEWS) TOP_LANE_VIEWS=$(ECO_LANE_VIEWS) HANDOFF=build/handoff-$(ECO_NAME) \
+  HANDOFF_WORK=build/handoff-work-$(ECO_NAME) HANDOFF_LANE_RUN=lane-$(ECO_NAME) HANDOFF_TOP_RUN=top-$(ECO_NAME) \
+  LEVELS_BUILD=build/levels-$(ECO_NAME) LEVELS_LANE_DB=$(ECO_LANE_BUILD)/final.odb LEVELS_TOP_DB=$(ECO_TOP_BUILD)/final.odb \
+  LEVELS_LANE_SPEF_ss=$(ECO_LANE_VIEWS)/$(LANE)_ss.spef LEVELS_LANE_SPEF_ff=$(ECO_LANE_VIEWS)/$(LANE)_ff.spef
+
+.PHONY: handoff-eco
+handoff-eco: views-lane-eco views-top-eco
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) flat-timing budget-table
+	@$(MAKE) --no-print-directory -o $(ECO_LANE_BUILD)/final.gds -o $(ECO_TOP_BUILD)/final.gds $(ECO_HANDOFF_VARS) handoff-set
