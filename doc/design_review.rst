@@ -6,7 +6,9 @@ by working concrete cases through it and recomputing its budgets. Each row
 below is a fault shown with its failing case. R1 to R11 came from the first
 review and R12 to R17 from a second review of the corrected plan. R18 to R27
 came from a review of the clock changes of release 1.1, worked on trial
-layouts of the top before run top-r10. The fixes
+layouts of the top before run top-r10. R28 to R36 came from a review of the
+specification change and the ECO plan of release 1.2, worked on the patched
+RTL and on a trial of the lane's change. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
 selects them (``+test=NAME``). All twelve runs pass on the RTL of run
@@ -321,3 +323,89 @@ lane-r7 and top-r10.
      - low
      - The cells are named as hold cells and counted with them.
      - ``make hold-cells`` on top-r10 (port iq in group).
+   * - R28
+     - The rule that a strobe in the cycle in which the waiting strobe's walk
+       begins replaces nothing depends on a cycle that no port shows.
+       Releasing ``mac_tx_ready`` 11 or 10 cycles before the third strobe
+       gives a count of 1 or 2 and different symbol numbers, and nothing
+       said which is right.
+     - medium
+     - The specification gives the cycle (the last beat of the previous walk
+       standing in the builder's output register) and states the count over
+       any span: strobes taken while bit 2 was 1, less the walks begun, less
+       one still waiting. A fault that swaps the numbers exactly in that
+       cycle still looks like a switch-over one cycle earlier, and stays
+       open.
+     - ``+test=cplane_strobes`` (the release time bisected across a symbol
+       period; each trial must fit one of the two outcomes exactly).
+   * - R29
+     - The cycle in which a register write acts was not given, so the bench
+       measured it from ``DL_PRBS``, and a fault shared by every counter
+       (the clear winning over an event in the same cycle) passed.
+     - medium
+     - Hub to lane now gives it: a write with ``hub_req`` in cycle h acts in
+       h + 1. The test requires that cycle.
+     - ``+test=cplane_strobes`` on the correct RTL and on a copy with the
+       shared fault.
+   * - R30
+     - The plan put four new flops into each of the eight chains, but four
+       chains pass 34 to 107 um from the register block, and no scan check
+       covered the changed chains.
+     - medium
+     - Four flops go into each chain at its link whose two ends lie
+       nearest, so the chains stay equal (1,146 flops), and the stage fails
+       if a cell lands within 20 um of the clock root. A trial with two
+       groups in each of four chains left them unequal, which the
+       floorplan check failed. ``make project-checks-eco`` runs the scan
+       shift of the changed lane and of the top built on it.
+     - ``eco1_scan.txt`` of lane-eco1; scan shift of every chain.
+   * - R31
+     - The stage took each new flop's clock from the nearest scan flop, and
+       5,233 of the 9,136 scan flops are on gated leaves, some within 10 um
+       of the counter. Nothing in the flow proved the changed lane.
+     - medium
+     - New flops take only ungated leaves, at most four to a leaf, and
+       ``make equiv-lane-eco`` proves the changed database against the
+       patched RTL.
+     - ``eco1_cells.txt`` (nine leaves); the equivalence checker's verdict
+       and sign-off's equiv and rtl checks on lane-eco1.
+   * - R32
+     - The top's trial repair took ends under +5.0 ps alone and left
+       ``mac_rx_data[972]`` at +5.007 ps in sign-off, with lane-r7's views.
+     - medium
+     - The release top is built on lane-eco1's views, and ends are taken up
+       to +5.3 ps, the 0.24 ps by which the stage's reading can differ from
+       sign-off's with some margin.
+     - Sign-off's slack check of top-eco1 in both modes.
+   * - R33
+     - The new flops make a clock leaf later, and hold at the lane's hub
+       inputs at FF drops (``cmd_addr[9]`` +20.7 to +17.1 ps).
+     - low
+     - The top is timed on lane-eco1's views, and flat timing joins the
+       changed lane.
+     - Sign-off of top-eco1; ``make flat-timing`` in the project checks of
+       release 1.2.
+   * - R34
+     - A comment in the change's logic said the strobe joins the increment
+       last, while synthesis chained it first, and its synthesis was timed
+       with the plain flop's setup.
+     - low
+     - The comment is corrected. Setup of the new paths is repaired and
+       read on the routed lane.
+     - Setup at SS of lane-eco1 (+38.8 ps in sign-off).
+   * - R35
+     - The plan and the stage differed (hold read with both corners in the
+       lane, the distance to the clock root), and rewiring the selects left
+       the buffer ``rebuffer754`` without a load.
+     - low
+     - The plan follows the stage. The strobe inputs of the change prefer a
+       tree net that lost all its loads, and the stage fails if a strobe
+       buffer is left without one.
+     - ``eco1_cells.txt`` (taps ``net754`` and ``net755``).
+   * - R36
+     - The downlink text still opened with "at each strobe the builder walks
+       the table", and a comment in the RTL patch said the opposite of the
+       signal it described.
+     - low
+     - Both reworded.
+     - Reading of the specification and the patch.

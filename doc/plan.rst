@@ -979,9 +979,9 @@ synthesized alone, and its cells are copied into the database:
      - placed near
    * - 32 counter flops, swapped to scan flops
      - the leaf net and scan enable of the nearest flop on an ungated leaf
-       (at most four new flops a leaf), and groups of four in the chains
-       that pass the register block, at the links whose two ends lie
-       nearest
+       (at most four new flops a leaf), and four in each chain, at the
+       chain's link whose two ends lie nearest, so the chains stay equal at
+       1,146 flops
      - the other counters of ``u_lane_regs``
    * - increment, clear and reset of the counter
      - ``cmd_valid``, ``cmd_we``, ``cmd_addr``, the reset synchronizer's last
