@@ -492,9 +492,9 @@ proc read_chains {} {
   return $chains
 }
 
-# new flops into the chains in groups of four, each at the link whose two ends lie nearest, so that no new link
-# is long; some chains never pass the register block, so a chain may take two groups
-set groups_per_chain 2
+# new flops into the chains, four to each so that the chains stay equal, each group at the chain's link whose
+# two ends lie nearest
+set groups_per_chain 1
 # the four go between a flop and its scan input's net, so a hold cell ahead of that flop stays ahead of the first
 set ordered {}
 foreach flop $counter_flops {
