@@ -21,17 +21,19 @@ $(CHECKS_BUILD)/cells/asap7_%.v: $(KIT_CELL_MODELS)
 # the top's lanes run from the lane's own netlist
 LANE_NETLIST ?= $(LANE_VIEWS)/$(LANE).v
 TOP_NETLIST ?= $(TOP_BUILD)/views/$(TOP).v
+LANE_CHAINS ?= $(LANE_REPORTS)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_REPORTS)/scan_chains.txt
 
 scan_env = SCAN_OUT=$(CHECKS_BUILD)/$(1) CELL_MODELS="$(CELL_MODELS)" SRAM_MODELS="$(SRAM_MODELS)" \
   SIM_COMMAND="$(call sim_gate_run,$(CHECKS_BUILD)/$(1)/files.f,scan_tb,$(CHECK_SEED))"
 
 scan-check-lane: $(CELL_MODELS)
-	@$(call scan_env,scan_lane) SCAN_NETLIST=$(LANE_NETLIST) SCAN_CHAINS=$(LANE_REPORTS)/scan_chains.txt \
+	@$(call scan_env,scan_lane) SCAN_NETLIST=$(LANE_NETLIST) SCAN_CHAINS=$(LANE_CHAINS) \
 	  SCAN_HARNESS=tests/scan/lane_dut.sv scripts/scan_shift.sh
 
 scan-check-top: $(CELL_MODELS)
-	@$(call scan_env,scan_top) SCAN_NETLIST=$(TOP_NETLIST) SCAN_CHAINS=$(TOP_REPORTS)/scan_chains.txt \
-	  SCAN_LANE_NETLIST=$(LANE_NETLIST) SCAN_LANE_CHAINS=$(LANE_REPORTS)/scan_chains.txt \
+	@$(call scan_env,scan_top) SCAN_NETLIST=$(TOP_NETLIST) SCAN_CHAINS=$(TOP_CHAINS) \
+	  SCAN_LANE_NETLIST=$(LANE_NETLIST) SCAN_LANE_CHAINS=$(LANE_CHAINS) \
 	  SCAN_HARNESS=tests/scan/top_dut.sv scripts/scan_shift.sh
 
 # four-state runs from reset, of the array's RTL and of the lane's final netlist

@@ -172,8 +172,8 @@ $(ECO_TOP_VIEWS)/$(TOP)_%.lib: $(ECO_TOP_BUILD)/final.gds $(TOP_SDC) $(ECO_TOP_L
 check-floorplan-lane-eco: $(ECO_LANE_BUILD)/final.gds
 	@$(ECO_LANE_ENV) CHECK_DEF=$(ECO_LANE_BUILD)/final.def $(VIEWER_RUN) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO\|^read '
 
-ECO_CHECK_VARS = LANE_NETLIST=$(ECO_LANE_VIEWS)/$(LANE).v LANE_REPORTS=$(ECO_LANE_REPORTS) \
-  TOP_NETLIST=$(ECO_TOP_VIEWS)/$(TOP).v TOP_REPORTS=$(TOP_REPORTS) XPROP_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))" \
+ECO_CHECK_VARS = LANE_NETLIST=$(ECO_LANE_VIEWS)/$(LANE).v LANE_CHAINS=$(ECO_LANE_REPORTS)/scan_chains.txt \
+  TOP_NETLIST=$(ECO_TOP_VIEWS)/$(TOP).v XPROP_RTL="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))" \
   CHECKS_BUILD=build/checks-$(ECO_NAME) LEVELS_BUILD=build/levels-$(ECO_NAME) \
   LEVELS_LANE_DB=$(ECO_LANE_BUILD)/final.odb LEVELS_TOP_DB=$(ECO_TOP_BUILD)/final.odb \
   LEVELS_LANE_SPEF_ss=$(ECO_LANE_VIEWS)/$(LANE)_ss.spef LEVELS_LANE_SPEF_ff=$(ECO_LANE_VIEWS)/$(LANE)_ff.spef

@@ -180,6 +180,31 @@ for {set bit 0} {$bit < 22} {incr bit} {
   }
 }
 
+# clock leaves with their arrival at both corners, before any edit
+# the port budgets count from the register nearest the mean clock arrival, so the new flops go on leaves near
+# that mean, and the lane's mean and its views' budgets stay as they were
+set ::parasitics {estimate_parasitics -placement}
+load_constraints func
+set leaf_members {}
+foreach inst [scan_flops] {
+  dict lappend leaf_members [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set leaf_arrival {}
+set mean_slow 0.0
+set mean_fast 0.0
+set register_count 0
+dict for {leaf members} $leaf_members {
+  set pin "[[lindex $members 0] getName]/CLK"
+  set slow [clock_arrival $pin slow]
+  set fast [clock_arrival $pin fast]
+  dict set leaf_arrival $leaf [list $slow $fast]
+  set mean_slow [expr {$mean_slow + $slow * [llength $members]}]
+  set mean_fast [expr {$mean_fast + $fast * [llength $members]}]
+  incr register_count [llength $members]
+}
+set mean_slow [expr {$mean_slow / $register_count}]
+set mean_fast [expr {$mean_fast / $register_count}]
+
 # incremental routing from here on
 global_route -start_incremental
 
@@ -419,19 +444,30 @@ foreach inst [scan_flops] {
   }
 }
 
+# among the ungated leaves that end within leaf_reach of the nearest one, the leaf nearest the mean arrival
+set leaf_reach [expr {15 * $dbu}]
 set leaf_added {}
 foreach flop $counter_flops {
-  set best {}
-  set best_distance 1e12
+  set point [centre $flop]
+  set nearest 1e12
   foreach entry $lane_flops {
-    lassign $entry inst point
+    set nearest [expr {min($nearest, [distance [lindex $entry 1] $point])}]
+  }
+  set best {}
+  set best_cost 1e12
+  foreach entry $lane_flops {
+    lassign $entry inst place
+    if {[distance $place $point] > $nearest + $leaf_reach} {
+      continue
+    }
     set leaf [[[$inst findITerm CLK] getNet] getName]
     if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= $leaf_extra} {
       continue
     }
-    set gap [distance $point [centre $flop]]
-    if {$gap < $best_distance} {
-      set best_distance $gap
+    lassign [dict get $leaf_arrival $leaf] slow fast
+    set cost [expr {abs($slow - $mean_slow) + abs($fast - $mean_fast) + [distance $place $point] / double($dbu) * 1e-3}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
       set best $inst
     }
   }
@@ -743,8 +779,10 @@ puts $stream "cells added [expr {[llength $delta_cells] + [llength $repair_cells
 puts $stream "cells moved [llength $moved]"
 puts $stream "select pins rewired [expr {[llength $select_pins] / 2}]"
 puts $stream "strobe taps [lmap net $strobe_taps { $net getName }]"
+puts $stream [format "mean clock arrival before the change %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
 dict for {leaf count} $leaf_added {
-  puts $stream "clock leaf $leaf takes $count new flops"
+  lassign [dict get $leaf_arrival $leaf] slow fast
+  puts $stream [format "clock leaf %s takes %d new flops, arrival %.1f ps at SS, %.1f ps at FF" $leaf $count $slow $fast]
 }
 puts $stream "nets with wires removed and routed again $rerouted"
 puts $stream "fill removed [llength $removed_fill]"
