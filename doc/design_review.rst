@@ -364,8 +364,9 @@ lane-r7 and top-r10.
        5,233 of the 9,136 scan flops are on gated leaves, some within 10 um
        of the counter. Nothing in the flow proved the changed lane.
      - medium
-     - New flops take only ungated leaves, at most four to a leaf, and
-       ``make equiv-lane-eco`` proves the changed database against the
+     - New flops take only ungated leaves, at most four to a leaf, near the
+       mean arrival so that the port budgets keep their reference register,
+       and ``make equiv-lane-eco`` proves the changed database against the
        patched RTL.
      - ``eco1_cells.txt`` (nine leaves); the equivalence checker's verdict
        and sign-off's equiv and rtl checks on lane-eco1.

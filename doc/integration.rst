@@ -9,7 +9,32 @@ specification (Interfaces of the lane array), and the floorplan, clocks and
 budgets are derived in the plan (Lane array plan). Each figure below names
 the run that produced it. Release 1.1 rebuilt both levels on the frozen RTL
 of release 1.0, with the ports, budgets and interface unchanged. Lane-r7 is
-the lane and top-r10 the assembled block built on the lane's views.
+the lane and top-r10 the assembled block built on the lane's views. Release
+1.2 changes both by ECO (lane-eco1 and top-eco1), as the next section
+describes, and the figures of lane-r7 and top-r10 below hold for it except
+where that section says otherwise.
+
+Changes in release 1.2
+----------------------
+
+Software sees one new register. ``DL_CPLANE_LOST`` at lane offset 0x01E
+counts strobes whose C-plane walk never started because a later strobe
+replaced them, and follows the other counters' rules. In releases 1.0 and 1.1
+the offset reads zero. The C-plane builder now ignores a strobe while
+``LANE_CTRL`` bit 2 is 0 entirely, where it used to keep that strobe's
+symbol number for a walk still waiting. Nothing else at the ports changes
+(Interfaces of the lane array, Lane registers and Downlink).
+
+The block keeps its outline, pins, pin order and placement. The lane's LEF
+is unchanged, and its timing views differ from lane-r7's by the new counter's
+flops on existing clock leaves, which move the mean register arrival by
+0.04 to 0.06 ps (``views/fhl_lane_*_clock.txt``). The block gains 129 hold cells (HB1xp67) at the MAC inputs of
+``u_lane6`` and ``u_lane7`` and at the IQ input stations of those lanes, with
+no other cell moved or changed. Take the views of release 1.2 from
+``build/fhl_lane_eco1`` and ``build/fhl_top_eco1`` (``make finish-lane-eco
+views-lane-eco finish-top-eco views-top-eco``), or the hand-off set from
+``build/handoff-eco1`` (``make handoff-eco``). Release 1.1's views stay
+buildable from ``build/fhl_lane`` and ``build/fhl_top``.
 
 Placement
 ---------

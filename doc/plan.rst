@@ -978,8 +978,8 @@ synthesized alone, and its cells are copied into the database:
      - connects to
      - placed near
    * - 32 counter flops, swapped to scan flops
-     - the leaf net and scan enable of the nearest flop on an ungated leaf
-       (at most four new flops a leaf), and four in each chain, at the
+     - an ungated leaf net near the mean clock arrival (at most four new
+       flops a leaf) and its scan enable, and four in each chain, at the
        chain's link whose two ends lie nearest, so the chains stay equal at
        1,146 flops
      - the other counters of ``u_lane_regs``

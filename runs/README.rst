@@ -176,3 +176,27 @@ Area is the standard-cell area in um2.
      - 0, 0
      - 37,722
      - 5,628
+   * - `lane-eco1 <lane-eco1.rst>`_
+     - ``fhl_lane``
+     - patched copy, 0313f77
+     - change on lane-r7's routed database, GDS, whole sign-off run:
+       ``SIGNOFF PASS``
+     - +32.1
+     - 0
+     - +5.9
+     - incremental
+     - 0, 0
+     - 35,091
+     - 5,852
+   * - `top-eco1 <top-eco1.rst>`_
+     - ``fhl_top``
+     - patched copy, 0313f77
+     - hold change on top-r10's routed database with lane-eco1's views, GDS,
+       three record runs covering every check
+     - +57.7
+     - 0
+     - +5.3
+     - incremental
+     - 0
+     - 37,851
+     - 5,636
