@@ -59,6 +59,28 @@ has changed its master or place, if a new cell stands within 20 um of the
 clock root or the SRAM clock source (the nearest is 26.0 um away), or if a
 strobe buffer is left without a load.
 
+The change's own cells, as its synthesis gives them (``eco1_cells.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - DFFHQNx1, swapped to SDFHx1
+     - 32
+   * - INVx1
+     - 66
+   * - AO21x1
+     - 34
+   * - OA211x2
+     - 24
+   * - OR2x2, OR3x1, OR4x1, OR5x1
+     - 26
+   * - AND2x2, AND3x1, AND4x1
+     - 18
+   * - AO33x2, AO331x1, OA21x2
+     - 9
+
 Results
 -------
 

@@ -126,3 +126,13 @@ Sign-off of top-eco1 in three record runs, which together cover every check
 The worst ends after the change are the IQ input ``iq_in_data[1454]`` into
 ``u_iq_in_station7`` and MAC inputs of ``u_lane6``, at +5.3 ps in both
 modes. They read +5.57 and +5.59 ps in the stage's reading before the change, above its +5.3 ps, and took no cell.
+
+Not checked here
+----------------
+
+The top's DRC and LVS of this layout ran in the clean rebuild's release run
+only (``runs/release.rst``). The stage reads hold at FF on sign-off's
+parasitics of top-r10 for the nets that it leaves alone and on the flow's
+extraction for the nets that it makes or rewires, so its "after" figures are
+a mixture; sign-off's own extraction of the result is the reading that
+counts.
