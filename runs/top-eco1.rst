@@ -85,8 +85,9 @@ to +5.3 ps.
 Sign-off
 --------
 
-Sign-off of top-eco1 in three record runs, which together cover every check
-(``build/signoff/fhl_top_eco1-function``, ``-rec2`` and the layout run)::
+Sign-off of top-eco1 in record runs of the function checks and of size,
+placement, routing, slack, power, IR drop and the levels check
+(``build/signoff/fhl_top_eco1-function`` and ``-rec2``)::
 
    PASS  bench        16 of 16 items passed
    PASS  coverage     3 of 3 items passed
@@ -130,8 +131,10 @@ modes. They read +5.57 and +5.59 ps in the stage's reading before the change, ab
 Not checked here
 ----------------
 
-The top's DRC and LVS of this layout ran in the clean rebuild's release run
-only (``runs/release.rst``). The stage reads hold at FF on sign-off's
+The layout run of this top was stopped in its DRC, after its other checks
+had passed (LVS, equivalence, the RTL match, [frozen], routing, timing and
+the rest), to free the machine for the clean rebuild, so the top's DRC ran
+in that rebuild's release run only (``runs/release.rst``). The stage reads hold at FF on sign-off's
 parasitics of top-r10 for the nets that it leaves alone and on the flow's
 extraction for the nets that it makes or rewires, so its "after" figures are
 a mixture; sign-off's own extraction of the result is the reading that
