@@ -394,11 +394,11 @@ without extra repair margin, and flat hold at FF is +7.4 ps in func and
 
 On these parasitics the worst port path, the ``iq`` input above, meets hold
 by 8.0 ps, which is also the block's worst hold slack. The sign-off command
-extracts the block itself, and reads hold at FF at +14.8 ps in func mode and
-+0.9 ps in shift mode, on the lanes' MAC inputs (top-r10). In shift mode it
-counts the MAC budgets from a register that the scan clock reaches about
-10 ps after the mean at FF, since it picks the reference register over SS,
-TT and FF. The release's target of +5.0 ps is not met there.
+extracts the block itself, and read hold at FF at +0.9 ps in both modes on
+the lanes' MAC inputs of top-r10, where its extraction and its reference
+register, picked at FF alone, put the MAC budgets some 7 ps tighter than the
+flow's extraction. Release 1.2 reads hold as sign-off does and adds 129 hold
+cells, and sign-off reads +5.3 ps in both modes (top-eco1).
 
 An integrator whose minimum external delay is larger than 0 gains that
 difference as hold margin at every port. Built for such a minimum, the block

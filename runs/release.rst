@@ -45,8 +45,8 @@ two release runs::
 The top's run was killed once by the machine's memory limit while a clean
 rebuild and a CI run shared the machine, and was run again whole.
 Neither run held a sign-off item open. ``tb/pending`` lists one target of the
-release that is missed, the top's hold at FF in shift mode (+0.9 ps against
-+5.0 ps), under a project key that no check reads.
+release that is missed, the top's hold at FF (+0.9 ps against +5.0 ps),
+under a project key that no check reads. Release 1.2 meets it.
 
 Main figures of the release runs:
 
@@ -61,7 +61,8 @@ Main figures of the release runs:
      - +57.7
    * - hold slack at FF, ps
      - +7.6
-     - +0.9 (shift mode; +14.8 in func mode)
+     - +0.9 (both modes; this record first gave +14.8 for func mode, which
+       is a removal check, see ``top-eco1.rst``)
    * - clock latency at SS, ps
      - 232.9
      - 575.2
