@@ -282,6 +282,12 @@ mode::
    shift FF:  +0.9 ps  mac_rx_data[811] to u_lane6/mac_rx_data[43]
    func  FF: +14.8 ps  u_core_reset_sync.stage2_n to u_strip_reset_sync.stage1_n
 
+(Corrected in release 1.2, ``top-eco1.rst``: sign-off reads each corner in
+a session of its own, the func-mode line above is a removal check, and
+sign-off's func-mode hold at FF was +0.93 ps at the same MAC input. The
+account below, kept as it was written, puts the cause in the corner set,
+where most of it was the flow's own extraction.)
+
 The port budget of the MAC inputs counts from the register that
 ``at_mean_arrival`` picks, the one nearest the mean at every corner. Sign-off
 loads SS, TT and FF, the flow SS and FF, and in shift mode sign-off picked
