@@ -69,4 +69,5 @@ fhl_top_eco1,period_ns,1
 fhl_top_eco1,power_mw,527.565
 fhl_top_eco1,setup_slack_ns,0.057695
 fhl_top_eco1,synth_cells,23733
+fhl_top_eco1,timed_endpoints,51081
 fhl_top_eco1,wire_length_um,422236
