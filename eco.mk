@@ -191,7 +191,9 @@ ECO_HANDOFF_VARS = LANE_BUILD=$(ECO_LANE_BUILD) LANE_VIEWS=$(ECO_LANE_VIEWS) TOP
   LEVELS_BUILD=build/levels-$(ECO_NAME) LEVELS_LANE_DB=$(ECO_LANE_BUILD)/final.odb LEVELS_TOP_DB=$(ECO_TOP_BUILD)/final.odb \
   LEVELS_LANE_SPEF_ss=$(ECO_LANE_VIEWS)/$(LANE)_ss.spef LEVELS_LANE_SPEF_ff=$(ECO_LANE_VIEWS)/$(LANE)_ff.spef
 
-.PHONY: handoff-eco
+.PHONY: handoff handoff-eco
+handoff: handoff-eco
+
 handoff-eco: views-lane-eco views-top-eco
 	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) flat-timing budget-table
 	@$(MAKE) --no-print-directory -o $(ECO_LANE_BUILD)/final.gds -o $(ECO_TOP_BUILD)/final.gds $(ECO_HANDOFF_VARS) handoff-set

@@ -11,9 +11,9 @@ HANDOFF_LEVELS := $(LANE) $(TOP)
 HANDOFF_TOLERANCE_PS := 0.5
 HANDOFF_NUMBERS := $(HANDOFF_WORK)/numbers
 
-.PHONY: handoff handoff-set handoff-constraints handoff-timing handoff-altered handoff-numbers
+.PHONY: handoff-1.1 handoff-set handoff-constraints handoff-timing handoff-altered handoff-numbers
 
-handoff: finish-lane views-lane finish-top views-top
+handoff-1.1: finish-lane views-lane finish-top views-top
 	@$(MAKE) --no-print-directory flat-timing budget-table
 	@$(MAKE) --no-print-directory handoff-set
 

@@ -33,7 +33,7 @@ flops on existing clock leaves, which move the mean register arrival by
 no other cell moved or changed. Take the views of release 1.2 from
 ``build/fhl_lane_eco1`` and ``build/fhl_top_eco1`` (``make finish-lane-eco
 views-lane-eco finish-top-eco views-top-eco``), or the hand-off set from
-``build/handoff-eco1`` (``make handoff-eco``). Release 1.1's views stay
+``build/handoff-eco1`` (``make handoff``). Release 1.1's views stay
 buildable from ``build/fhl_lane`` and ``build/fhl_top``.
 
 Placement
@@ -535,7 +535,7 @@ driving cell, which the timing model would otherwise count into every arc.
 
 The Makefile builds every view from the repository. ``make finish-lane
 views-lane`` writes the lane's, and ``make finish-top views-top`` the
-block's, on the lane's views. ``make handoff`` brings both levels and their
+block's, on the lane's views. ``make handoff-1.1`` brings both levels and their
 views up to date, runs flat timing and the budget table, and collects the
 hand-off set in ``build/handoff``, with one stand-alone SDC for each level,
 mode (``func``, ``shift``) and corner, and a manifest with each file's
