@@ -556,8 +556,9 @@ netlists and SPEF files with the shift-mode constraints.
 Limits of the checks
 --------------------
 
-Lane-r7 and top-r10 passed every check of the sign-off command with its
-release bars. The checks left these parts open.
+Lane-r7 and top-r10 (release 1.1) and lane-eco1 and top-eco1 (release 1.2)
+passed every check of the sign-off command with its release bars. The
+checks left these parts open.
 
 * The SRAM macros have only a typical timing view, and every timing figure
   that passes through them is an estimate at the SS and FF corners.

@@ -1,6 +1,157 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 holds lane-eco1 and top-eco1, the changes of ``eco/`` and
+``flow/*/eco1.tcl`` on the routed databases of lane-r7 and top-r10, under the
+configurations ``signoff/fhl_lane_eco1.toml`` and ``signoff/fhl_top_eco1.toml``.
+Their figures were recorded in ``runs/signoff.csv`` by runs with
+``--record`` in the working tree on the layouts of commit 0313f77: the lane
+in one whole run, the top in runs of the function checks, of size,
+placement, routing, slack, power, IR drop and the levels check (which need
+the lane's run), and of the constrained check. The release runs with the
+release bars are those of the clean rebuild below. Lines of the lane's
+record run::
+
+   PASS  frozen       7 of 7 items passed, 176 s
+   PASS  slack        42 of 42 items passed, 274 s
+   PASS  coverage     3 of 3 items passed, 1248 s
+   PASS  bench        15 of 15 items passed, 1293 s
+   PASS  power        3 of 3 items passed, 1560 s
+   PASS  ir           2 of 2 items passed, 1780 s
+   PASS  drc          3 of 3 items passed, 1901 s
+   PASS  gatesim      24 of 24 items passed, 1920 s
+   PASS  mutants      2 of 2 items passed, 2086 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS fhl_lane_eco1: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+Lines of the top's release run in the clean rebuild below::
+
+   PASS  frozen       7 of 7 items passed, 204 s
+   PASS  slack        45 of 45 items passed, 166 s
+   PASS  bench        16 of 16 items passed, 713 s
+   PASS  lvs          7 of 7 items passed, 945 s
+   PASS  ir           2 of 2 items passed, 1538 s
+   PASS  mutants      2 of 2 items passed, 2535 s
+   PASS  drc          3 of 3 items passed, 4560 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fhl_top_eco1: 31 passed; not applicable: antenna, rebuilt,
+   faults
+
+Main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fhl_lane_eco1``
+     - ``fhl_top_eco1``
+   * - setup slack at SS, ps
+     - +32.1
+     - +57.7
+   * - hold slack at FF, ps (func, shift)
+     - +5.9, +5.9
+     - +5.3, +5.3
+   * - cells added, moved, removed, resized
+     - 215, 0, 0, 0
+     - 129, 0, 0, 0
+   * - nets rerouted (sign-off's count)
+     - 342
+     - 258
+   * - standard-cell area, um2
+     - 5,851.7
+     - 5,635.7
+   * - wire length, um
+     - 415,175
+     - 422,236
+   * - power at TT on the workload, mW (estimate)
+     - 63.6
+     - 527.6
+   * - static IR drop, worst rail, % (estimate)
+     - 0.95
+     - 1.56
+   * - DRC markers judged, on the sampled windows
+     - 0 (69 of 345 windows)
+     - 0 (684 of 3,420 windows)
+   * - mutants caught, all / control, %
+     - 96.7 / 100
+     - 93.3 / 100
+   * - lines and branches covered, %
+     - 100, 100
+     - 100, 100
+
+The lane's setup slack at SS fell from +38.6 to +32.1 ps, on the capture
+inputs (``cap_in_data[32]``), whose budget counts from the register nearest
+the mean clock arrival. Sign-off took ``u_downlink.u_buffer.g_entry[4]``
+where it took ``g_entry[6]`` in lane-r7, and no path of the capture bus
+changed. Its hold slack at FF, +5.9 ps, is on a scan link into a new counter
+flop in func mode.
+
+The project's own checks (``make project-checks-eco``) passed on the same
+layouts::
+
+   check_floorplan: all passed
+   scan: PASS, 8 chains, 1210 bits each, 2356 shift cycles
+   scan: PASS, 68 chains, 2199 bits each, 4334 shift cycles
+   xprop: PASS, 302317 samples from reset to 2000 cycles of traffic, none unknown (top_xprop_tb, 1 s)
+   xprop: PASS, 16168 samples from reset to 2000 cycles of traffic, none unknown (lane_xprop_tb, 1 s)
+   flat timing: PASS, 4 of 4 sessions read
+   budget table: PASS, written to build/levels-eco1/budget_table.rst
+   top checks: PASS, 0 failed
+
+``make handoff-eco`` wrote the hand-off set of release 1.2 (34 files in
+``build/handoff-eco1``) with every difference between the committed and the
+stand-alone constraints at 0.000 ps.
+
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ff7ab06 with an empty build folder built release
+1.1's layouts with ``make finish-lane views-lane finish-top views-top
+THREADS=4`` (20 minutes); its final DEFs, netlists and FF timing views of
+both levels equal the working tree's byte for byte. The clone was then
+checked out at a145e26, where every input of those stages is unchanged, so
+make's content sums ran none of them again, and ``make signoff THREADS=8``
+applied the patches, ran both changes and signed off release 1.2 with the
+release bars. The changed lane's and top's final DEFs, view netlists and FF
+timing views equal the working tree's byte for byte. Before the top's
+sign-off run ended, the clone was moved to 740e90d (tag ``v1.2``), which adds
+only the top's last recorded figure (``timed_endpoints``), documents and a
+row taken out of ``tb/pending``, so the top's record check compared with the
+release's full record. The clone lies beside the specification's files, so
+the lock check ran and passed at both levels::
+
+   SIGNOFF PASS fhl_lane_eco1: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+   SIGNOFF PASS fhl_top_eco1: 31 passed; not applicable: antenna, rebuilt,
+   faults
+   check_floorplan: all passed
+   scan: PASS, 8 chains, 1210 bits each, 2356 shift cycles
+   scan: PASS, 68 chains, 2199 bits each, 4334 shift cycles
+   xprop: PASS, 302317 samples from reset to 2000 cycles of traffic, none unknown (top_xprop_tb, 1 s)
+   xprop: PASS, 16168 samples from reset to 2000 cycles of traffic, none unknown (lane_xprop_tb, 1 s)
+   flat timing: PASS, 4 of 4 sessions read
+   budget table: PASS, written to build/levels-eco1/budget_table.rst
+   top checks: PASS, 0 failed
+
+The record checks of both runs found every main figure within 2% of
+``runs/signoff.csv``, and the figures equal the README's: lane setup
++32.1 ps and hold +5.9 ps, top setup +57.7 ps and hold +5.3 ps in both modes,
+array power 527.6 mW, top IR drop 1.56%. The lane's run took 32 minutes and
+the top's 76, most of it in the DRC deck on 684 of the top's 3,420 windows.
+``make signoff-1.1`` was not run again; release 1.1's layouts are the ones
+that its release signed off.
+
+``.ci/run`` ran in another fresh clone, of commit a145e26, with an empty home
+folder: ``ci: 9 passed, 0 failed`` in 19 minutes, beside the rebuild,
+including the lock, design and bench checks of the changed lane on the
+patched copy (``eco-function``, 197 s).
+
 Release 1.1
 -----------
 
