@@ -179,8 +179,8 @@ Area is the standard-cell area in um2.
    * - `lane-eco1 <lane-eco1.rst>`_
      - ``fhl_lane``
      - patched copy, 0313f77
-     - change on lane-r7's routed database, GDS, whole sign-off run:
-       ``SIGNOFF PASS``
+     - change on lane-r7's routed database, GDS, whole sign-off run, also
+       with the release bars: ``SIGNOFF PASS``
      - +32.1
      - 0
      - +5.9
@@ -192,7 +192,7 @@ Area is the standard-cell area in um2.
      - ``fhl_top``
      - patched copy, 0313f77
      - hold change on top-r10's routed database with lane-eco1's views, GDS,
-       three record runs covering every check
+       whole sign-off run with the release bars: ``SIGNOFF PASS``
      - +57.7
      - 0
      - +5.3
