@@ -10,12 +10,12 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.833
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -30,30 +30,32 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+# the neighbours' delays keep their share of the core period: 40% MAC, 50% IQ, 55% capture
 [[timing.port]]
 name = "mac_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "iq_*"
 modes = ["func"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cap_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# the register port stays on its own 250 MHz clock
 [[timing.port]]
 name = "reg_*"
 modes = ["func"]

@@ -6,20 +6,21 @@ cells = 53000
 ir_drop_pct = 1.0
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.833
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# the assumed SRAM power scales with the clock: 3.0 and 1.5 mW at 1.0 GHz
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 3.6
+macro_mw.fakeram_256x64 = 1.8
 
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -28,7 +29,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# lane outline at 53% utilization of cells and macros over the core, from the netlist of the RTL freeze
+# the lane keeps its outline at the faster clock: 53% utilization of cells and macros over the core
 [[goal]]
 figure = "die_area_um2"
 min = 32900
