@@ -308,6 +308,6 @@ include checks.mk
 include ci.mk
 include signoff.mk
 include levels.mk
-include eco.mk
+
 
 -include handoff.mk sizes.mk holdcells.mk

@@ -1,6 +1,6 @@
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lane-function top-function eco-function lane-place lane-equiv lane-early lane-floorplan top-synth top-early
+CI_STEPS := lane-function top-function lane-place lane-equiv lane-early lane-floorplan top-synth top-early
 
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
@@ -48,13 +48,6 @@ ci-lane-function:
 
 ci-top-function:
 	$(call ci_step,top-function,$(call signoff_step,signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS),top-function))
-
-# the changed lane of release 1.2 on the patched copy of the RTL, model and testbench
-CI_ECO_CHECKS ?= lock,design,bench
-
-ci-eco-function:
-	$(call ci_step,eco-function,$(MAKE) --no-print-directory eco-src && \
-	  $(call signoff_step,signoff/$(LANE)_$(ECO_NAME).toml --only $(CI_ECO_CHECKS),eco-function))
 
 # lane through global placement
 ci-lane-place:

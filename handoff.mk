@@ -1,7 +1,8 @@
 # hand-off set of the lane and the assembled top
-# the runs that the set comes from, as the run records name them
-HANDOFF_LANE_RUN ?= lane-r7
-HANDOFF_TOP_RUN ?= top-r10
+# the runs that the set comes from, as the run records name them; a layout of main that no run record names yet
+# is written as unrecorded
+HANDOFF_LANE_RUN ?= unrecorded
+HANDOFF_TOP_RUN ?= unrecorded
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff-work
@@ -11,9 +12,9 @@ HANDOFF_LEVELS := $(LANE) $(TOP)
 HANDOFF_TOLERANCE_PS := 0.5
 HANDOFF_NUMBERS := $(HANDOFF_WORK)/numbers
 
-.PHONY: handoff-1.1 handoff-set handoff-constraints handoff-timing handoff-altered handoff-numbers
+.PHONY: handoff handoff-set handoff-constraints handoff-timing handoff-altered handoff-numbers
 
-handoff-1.1: finish-lane views-lane finish-top views-top
+handoff: finish-lane views-lane finish-top views-top
 	@$(MAKE) --no-print-directory flat-timing budget-table
 	@$(MAKE) --no-print-directory handoff-set
 

@@ -61,7 +61,7 @@
       "+test=late_readout +seed=5",
       "+test=min_period +seed=6",
       "+test=readout_hold +seed=7",
-      "+test=downlink_edges +seed=8",
+      "+test=downlink_edges,cplane_strobes +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_ctrl +seed=10",
       "+test=reset_sweep +seed=11 +verilator+rand+reset+2 +verilator+seed+11",

@@ -23,7 +23,8 @@ module cp_builder (
   input  wire         cp_ready,
   output reg  [127:0] cp_data,
   output reg          cp_last,
-  output reg  [3:0]   cp_empty
+  output reg  [3:0]   cp_empty,
+  output wire         ev_cplane_lost
 );
 
   // strobe waiting for its walk, with its numbers
@@ -56,6 +57,11 @@ module cp_builder (
   wire found_free = ~found_valid | promote;
   wire walk_begin = strobe_pending & ~walk_active & ~found_valid & ~msg_valid;
 
+  // only a strobe while C-plane is enabled is taken, and only a taken strobe loads the waiting number
+  wire strobe_taken = sym_strobe & cfg_cp_enable;
+
+  assign ev_cplane_lost = strobe_taken & strobe_pending & ~walk_begin;
+
   wire present     = walk_active & entry_valid & (entry_addr == walk_expect);
   wire hit         = entry_data[62] & (entry_data[30:27] == walk_number[3:0]);
   wire entry_final = entry_data[63] | (walk_expect == 8'd255);
@@ -83,7 +89,7 @@ module cp_builder (
       if (walk_begin) begin
         strobe_pending <= 1'b0;
       end
-      if (sym_strobe & cfg_cp_enable) begin
+      if (strobe_taken) begin
         strobe_pending <= 1'b1;
       end
       walk_active  <= walk_active_next;
@@ -98,7 +104,7 @@ module cp_builder (
   end
 
   always @(posedge clk) begin
-    if (sym_strobe) begin
+    if (strobe_taken) begin
       pending_number <= {sym_frame, sym_subframe, sym_slot, sym_symbol};
     end
     if (walk_begin) begin

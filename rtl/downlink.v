@@ -33,7 +33,8 @@ module downlink #(
   output wire         ev_dl_uplane,
   output wire         ev_dl_cplane,
   output wire         ev_dl_short,
-  output wire         ev_dl_extra
+  output wire         ev_dl_extra,
+  output wire         ev_dl_cplane_lost
 );
 
   wire         symbol_start;
@@ -165,7 +166,8 @@ module downlink #(
     .cp_ready        (cp_ready),
     .cp_data         (cp_data),
     .cp_last         (cp_last),
-    .cp_empty        (cp_empty)
+    .cp_empty        (cp_empty),
+    .ev_cplane_lost  (ev_dl_cplane_lost)
   );
 
   table_merge u_table_merge (

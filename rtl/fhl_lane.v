@@ -112,6 +112,7 @@ module fhl_lane (
   wire        ev_dl_cplane;
   wire        ev_dl_short;
   wire        ev_dl_extra;
+  wire        ev_dl_cplane_lost;
   wire [1:0]  st_set_open;
   wire        st_readout_active;
 
@@ -168,6 +169,7 @@ module fhl_lane (
     .ev_dl_cplane       (ev_dl_cplane),
     .ev_dl_short        (ev_dl_short),
     .ev_dl_extra        (ev_dl_extra),
+    .ev_dl_cplane_lost  (ev_dl_cplane_lost),
     .st_set_open        (st_set_open),
     .st_readout_active  (st_readout_active),
     .tbl_ce             (tbl_ce),
@@ -215,7 +217,8 @@ module fhl_lane (
     .ev_dl_uplane    (ev_dl_uplane),
     .ev_dl_cplane    (ev_dl_cplane),
     .ev_dl_short     (ev_dl_short),
-    .ev_dl_extra     (ev_dl_extra)
+    .ev_dl_extra     (ev_dl_extra),
+    .ev_dl_cplane_lost (ev_dl_cplane_lost)
   );
 
   // uplink and symbol grid

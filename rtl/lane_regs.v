@@ -34,6 +34,7 @@ module lane_regs (
   input  wire         ev_dl_cplane,
   input  wire         ev_dl_short,
   input  wire         ev_dl_extra,
+  input  wire         ev_dl_cplane_lost,
 
   input  wire [1:0]   st_set_open,
   input  wire         st_readout_active,
@@ -51,7 +52,7 @@ module lane_regs (
 );
 
   localparam [31:0] LANE_ID = 32'h464C4C01;
-  localparam COUNTERS = 14;
+  localparam COUNTERS = 15;
 
   // hub command register
   reg        cmd_valid;
@@ -159,8 +160,9 @@ module lane_regs (
     end
   end
 
-  // event counters at offsets 0x010 to 0x01D
+  // event counters at offsets 0x010 to 0x01E
   wire [9*COUNTERS-1:0] increment = {
+    8'd0, ev_dl_cplane_lost,
     8'd0, ev_dl_extra,
     8'd0, ev_dl_short,
     8'd0, ev_dl_cplane,
@@ -230,6 +232,7 @@ module lane_regs (
       9'h01B: read_value = counters[383:352];
       9'h01C: read_value = counters[415:384];
       9'h01D: read_value = counters[447:416];
+      9'h01E: read_value = counters[479:448];
       default: read_value = 32'd0;
     endcase
   end
