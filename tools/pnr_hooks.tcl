@@ -27,8 +27,3 @@ proc link_timing_design {top} {
 proc repair_hold_misses {margin args} {
   repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
 }
-
-# a flow script in a session of its own, with these hooks, the given thread count and environment, its output to a log
-proc run_session {script log threads settings} {
-  exec env {*}$settings [info nameofexecutable] -threads $threads -no_splash -exit $script >& $log
-}

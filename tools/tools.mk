@@ -17,7 +17,6 @@ LANE_ROUTE_MESSAGES := GRT-9010\|DRT-0199
 TOP_ROUTE_MESSAGES := GRT-9038\|GRT-9011\|DRT-0199
 
 # synthesis of an engineering change's logic alone
-SYNTH_DELTA_RUN = $(SYNTH) tools/synth_delta.tcl
 
 # pictures that mark cells need the viewer's window, drawn off screen
 VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash -threads $(THREADS) -exit
