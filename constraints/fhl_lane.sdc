@@ -9,8 +9,22 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
+# speed grade
+# the mode's variable CORE_PERIOD_PS gives the core period in mission mode, as a Tcl or environment variable:
+# 1000 for the 1.0 GHz grade (the default), 833 for the 1,200 MHz grade. The port budgets below follow it.
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+}
+if {$core_period ni {1000 833}} {
+  error "CORE_PERIOD_PS must be 1000 or 833, not $core_period"
+}
+
 # core clock
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get [list func $core_period shift 10000] $mode]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -61,15 +75,27 @@ proc port_budget {pattern input_delay output_delay} {
   }
 }
 
-# second set of budgets, from flat timing of the array with extracted
-# parasitics at both levels (plan, section Port budgets): the worst time that
-# the top took outside any of the eight lanes, plus 10 ps, rounded up to 10 ps
-#           group  input  output
-port_budget mac_*  560    490
-port_budget iq_*   200    640
-port_budget hub_*  320    160
-port_budget sym_*  240    240
-port_budget cap_*  710    640
+# 1.0 GHz grade: second set of budgets, from flat timing of the array with
+# extracted parasitics at both levels (plan, section Port budgets): the worst
+# time that the top took outside any of the eight lanes, plus 10 ps, rounded
+# up to 10 ps
+# 1,200 MHz grade: a first draft, the 1.0 GHz set scaled by 0.833, until the
+# trial at 0.833 ns sets it (plan, section Speed grade of 1,200 MHz)
+#                      group  input  output
+set budgets [dict create \
+  1000 {mac_*  560  490
+        iq_*   200  640
+        hub_*  320  160
+        sym_*  240  240
+        cap_*  710  640} \
+  833  {mac_*  467  408
+        iq_*   167  533
+        hub_*  267  133
+        sym_*  200  200
+        cap_*  592  533}]
+foreach {group input_delay output_delay} [dict get $budgets $core_period] {
+  port_budget $group $input_delay $output_delay
+}
 
 # scan ports
 # in mission mode the scan pins keep the first budget of the other south-edge ports
@@ -77,7 +103,8 @@ set scan_budget [dict get {func 350 shift 2000} $mode]
 port_budget scan_* $scan_budget $scan_budget
 
 # reset
-# rst_n is asynchronous and enters only the reset synchronizer, so its wire is bounded to 1 ns instead of a budget
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1000
+# rst_n is asynchronous and enters only the reset synchronizer, so its wire is bounded to one core period instead
+# of a budget
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 # the synchronizer absorbs a release near the clock edge, so rst_n keeps no hold or removal check
 set_false_path -hold -from [get_ports rst_n]

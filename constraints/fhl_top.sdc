@@ -9,9 +9,30 @@ if {$mode ni {func shift}} {
   error "SIGNOFF_MODE must be func or shift, not $mode"
 }
 
+# speed grade
+# the mode's variables give the core period and the delays outside the core-clock ports, as Tcl or environment
+# variables; the defaults are the 1.0 GHz grade, and the 1,200 MHz grade sets 833, 333, 417 and 458 ps
+proc grade_value {name default} {
+  set value $default
+  if {[info exists ::env($name)]} {
+    set value $::env($name)
+  }
+  if {[info exists ::$name]} {
+    set value [set ::$name]
+  }
+  if {![string is double -strict $value] || $value <= 0} {
+    error "$name must be a time in ps, not $value"
+  }
+  return $value
+}
+set core_period [grade_value CORE_PERIOD_PS 1000]
+set mac_delay [grade_value MAC_DELAY_PS 400]
+set iq_delay [grade_value IQ_DELAY_PS 500]
+set cap_delay [grade_value CAP_DELAY_PS 550]
+
 # clocks
 if {$mode eq "func"} {
-  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name ctrl_clk -period 4000 [get_ports ctrl_clk]
   set core_clock core_clk
   set ctrl_clock ctrl_clk
@@ -67,9 +88,9 @@ proc port_budget {outside pattern delay} {
 
 # streams on the core clock
 set core_outside [at_mean_arrival $core_clock]
-port_budget $core_outside mac_* 400
-port_budget $core_outside iq_* 500
-port_budget $core_outside cap_* 550
+port_budget $core_outside mac_* $mac_delay
+port_budget $core_outside iq_* $iq_delay
+port_budget $core_outside cap_* $cap_delay
 
 # register port
 port_budget [at_mean_arrival $ctrl_clock] reg_* 2000
@@ -80,9 +101,9 @@ port_budget [at_mean_arrival $ctrl_clock] reg_* 2000
 port_budget $core_outside scan_* [dict get {func 100 shift 2000} $mode]
 
 # resets
-# rst_n and ctrl_rst_n are asynchronous and enter only reset synchronizers, so their wires are bounded to 1 ns
-# instead of a budget
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] 1000
+# rst_n and ctrl_rst_n are asynchronous and enter only reset synchronizers, so their wires are bounded to one core
+# period instead of a budget
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}] $core_period
 # a synchronizer absorbs a release near its clock edge, so the resets keep no hold or removal check
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 
@@ -90,9 +111,9 @@ set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
 if {$mode eq "func"} {
   # the hub's request and acknowledge cross through two-flop synchronizers, and the request fields and read data
   # stay still while the other side samples them, so paths from ctrl_clk are bounded to one core period
-  set_max_delay -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks core_clk] 1000
+  set_max_delay -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks core_clk] $core_period
   # the same bound holds for the acknowledge, the read data and the core reset on their way back
-  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ctrl_clk] 1000
+  set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ctrl_clk] $core_period
   # the two clocks have no phase relation, so a crossing has no hold check
   set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
   # likewise in the other direction
