@@ -393,7 +393,8 @@ lane-r7 and top-r10.
      - low
      - The comment is corrected. Setup of the new paths is repaired and
        read on the routed lane.
-     - Setup at SS of lane-eco1 (+38.8 ps in sign-off).
+     - Setup at SS of lane-eco1 (+32.1 ps in the release sign-off; an
+       earlier layout read +38.8 ps).
    * - R35
      - The plan and the stage differed (hold read with both corners in the
        lane, the distance to the clock root), and rewiring the selects left

@@ -84,8 +84,8 @@ The change's own cells, as its synthesis gives them (``eco1_cells.txt``):
 Results
 -------
 
-Sign-off of the layout with every check but the function group, which waited
-for the bench's run count (see below), in ``build/signoff/eco1-lane-b``:
+Release sign-off of the layout (``make signoff`` in a fresh clone,
+``runs/release.rst``), against lane-r7's own release run:
 
 .. list-table::
    :header-rows: 1
@@ -95,42 +95,55 @@ for the bench's run count (see below), in ``build/signoff/eco1-lane-b``:
      - lane-eco1
    * - cells added (change, repair)
      - 
-     - 218 (209, 9)
+     - 215 (209, 6)
    * - cells moved, removed, resized
      - 
      - 0, 0, 0
    * - nets rerouted (sign-off's count)
      - 
-     - 338
+     - 342
    * - placed cells without taps
      - 34,876
-     - 35,094
+     - 35,091
    * - setup at SS, func
      - +38.6 ps
-     - +38.8 ps
+     - +32.1 ps
    * - hold at FF, both modes
      - +7.6 ps
-     - +7.6 ps
+     - +5.9 ps
    * - static IR drop
      - 0.95%
      - 0.949%
    * - workload power at TT (estimate, assumed SRAM power)
      - 63.5 mW
-     - 63.57 mW
+     - 63.58 mW
    * - DRC, LVS, equivalence, RTL match, frozen
      - pass
      - pass
 
-From the report::
+From the release run's report::
 
    PASS  frozen       7 of 7 items passed
    PASS  equiv        6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
    PASS  slack        42 of 42 items passed
+   PASS  rtl          6 of 6 items passed
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
-   figures: ... cells_added=218 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=338 ...
-   power_mw=63.57 ... ir_drop_pct=0.9494 ... setup_slack_ns=0.038827 hold_slack_ns=0.007603
+   figures: cells_added=215 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=342
+   placed_cells=35091 power_mw=63.5777 ir_drop_pct=0.9494 setup_slack_ns=0.032136 hold_slack_ns=0.005921
+
+The setup figure fell by 6.5 ps with no path changed: sign-off counts the
+lane's port budgets from the register nearest the mean clock arrival, and
+the new flops moved that mean enough to pick another register (see the runs
+below).
+
+An earlier layout of the stage, before each chain took four of the new flops
+(commit 0a510dc) and before the flops went on leaves near the mean arrival
+(commit 0313f77), was signed off without the function group in
+``build/signoff/eco1-lane-b``. It had 218 cells added (209 and 9 repair
+buffers), 338 nets rerouted, 35,094 cells, setup +38.8 ps and hold +7.6 ps.
+These figures stood in this table until they were corrected to the release
+layout's.
 
 ``make equiv-lane-eco`` proves the final database equal to the patched RTL
 by the equivalence checker (verdict EQUIVALENT, with ``scan_en`` held at 0).
