@@ -6,13 +6,22 @@ THREADS ?= 4
 PYTHON_EXE ?= python3
 include tools/tools.mk
 
+# speed grade
+# GRADE=1200 builds with the constraints of the 1,200 MHz grade; BUILD_ROOT keeps such a build apart
+GRADE ?= 1000
+GRADE_VARS_1000 := CORE_PERIOD_PS=1000 MAC_DELAY_PS=400 IQ_DELAY_PS=500 CAP_DELAY_PS=550
+GRADE_VARS_1200 := CORE_PERIOD_PS=833 MAC_DELAY_PS=333 IQ_DELAY_PS=417 CAP_DELAY_PS=458
+GRADE_ENV = $(or $(GRADE_VARS_$(GRADE)),$(error GRADE must be 1000 or 1200, not $(GRADE)))
+BUILD_ROOT ?= build
+
 LANE := fhl_lane
-LANE_BUILD := build/$(LANE)
+LANE_BUILD := $(BUILD_ROOT)/$(LANE)
 LANE_REPORTS := $(LANE_BUILD)/reports
 LANE_FLOW := flow/$(LANE)
 LANE_SDC := constraints/$(LANE).sdc
 LANE_RTL ?= $(sort $(wildcard rtl/*.v))
-LANE_ENV = FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) REPORT_DIR=$(LANE_REPORTS) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS)
+LANE_ENV = FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) REPORT_DIR=$(LANE_REPORTS) SDC_FILE=$(LANE_SDC) THREADS=$(THREADS) \
+  $(GRADE_ENV)
 
 .PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane finish-lane views-lane check-floorplan-lane image-lane FORCE
 
@@ -94,6 +103,14 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sum
 	@grep '$(LANE_ROUTE_MESSAGES)' $(LANE_REPORTS)/route.log >> $(LANE_REPORTS)/route_congestion.txt || true
 	@cat $(LANE_REPORTS)/route_congestion.txt $(LANE_REPORTS)/route_macro_row.txt $(LANE_REPORTS)/global_route_timing.txt
 
+# global route and its repair alone, for trials judged before detailed routing
+.PHONY: groute-lane
+groute-lane: $(LANE_BUILD)/global_route.odb
+
+$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/route.sum
+	$(call run_stage,ROUTE_STOP=global_route $(PNR_RUN),$(LANE_FLOW)/route.tcl,$(LANE_REPORTS)/global_route.log)
+	@cat $(LANE_REPORTS)/global_route_timing.txt
+
 # ECO on the routed lane: repair on extracted parasitics, then fill
 $(LANE_BUILD)/eco.sum: $(LANE_BUILD)/route.odb FORCE
 	$(call content_sum,$< $(LANE_SDC) $(addprefix $(LANE_FLOW)/,setup.tcl clock.tcl report.tcl eco.tcl))
@@ -137,7 +154,7 @@ $(LANE_REPORTS)/place.png: $(LANE_BUILD)/place.odb $(LANE_FLOW)/image.tcl
 
 # top level
 TOP := fhl_top
-TOP_BUILD := build/$(TOP)
+TOP_BUILD := $(BUILD_ROOT)/$(TOP)
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_FLOW := flow/$(TOP)
 TOP_SDC := constraints/$(TOP).sdc
@@ -150,7 +167,7 @@ LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 TOP_LANE_VIEWS ?= $(LANE_VIEWS)
 TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/$(LANE),.lef _ss.lib _tt.lib _ff.lib _ss_clock.txt _tt_clock.txt _ff_clock.txt)
 TOP_ENV = FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP_BUILD) REPORT_DIR=$(TOP_REPORTS) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
-  LANE_VIEW_DIR=$(TOP_LANE_VIEWS) LANE_FLOW_DIR=$(LANE_FLOW)
+  LANE_VIEW_DIR=$(TOP_LANE_VIEWS) LANE_FLOW_DIR=$(LANE_FLOW) $(GRADE_ENV)
 
 .PHONY: lane-abstract synth-top floorplan-top place-top timing-top image-top
 
@@ -169,13 +186,15 @@ define top_stage
 endef
 
 # abstract of the placed lane, one corner a session, the LEF with the slow view
-$(LANE_ABSTRACT)/abstract.sum: $(LANE_BUILD)/place.odb FORCE
+# LANE_ABSTRACT_STAGE=global_route takes it from the lane's global route instead, with its clock tree
+LANE_ABSTRACT_STAGE ?= place
+$(LANE_ABSTRACT)/abstract.sum: $(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb FORCE
 	$(call content_sum,$< $(LANE_SDC) $(LANE_FLOW)/setup.tcl $(TOP_FLOW)/lane_abstract.tcl)
 
 $(LANE_ABSTRACT)/$(LANE)_%.lib: $(LANE_ABSTRACT)/abstract.sum
 	@echo "$(LANE): abstract $*"
-	@LANE_FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) LANE_DB=$(LANE_BUILD)/place.odb LANE_SDC=$(LANE_SDC) \
-	  LANE_VIEW_DIR=$(LANE_ABSTRACT) ABSTRACT_CORNER=$* $(PNR_RUN) $(TOP_FLOW)/lane_abstract.tcl \
+	@LANE_FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) LANE_DB=$(LANE_BUILD)/$(LANE_ABSTRACT_STAGE).odb LANE_SDC=$(LANE_SDC) \
+	  LANE_VIEW_DIR=$(LANE_ABSTRACT) ABSTRACT_CORNER=$* LANE_CLOCK_TREE=$(if $(filter place,$(LANE_ABSTRACT_STAGE)),0,1) $(GRADE_ENV) $(PNR_RUN) $(TOP_FLOW)/lane_abstract.tcl \
 	  > $(LANE_ABSTRACT)/$*.log 2>&1 || { tail -n 20 $(LANE_ABSTRACT)/$*.log; exit 1; }
 	@touch $@
 
@@ -285,6 +304,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	@cat $(TOP_REPORTS)/route_congestion.txt $(TOP_REPORTS)/route_branch_delays.txt $(TOP_REPORTS)/global_route_timing.txt
 	$(call top_mode_reports,route)
 
+# global route and its repair alone, for trials judged before detailed routing
+.PHONY: groute-top
+groute-top: $(TOP_BUILD)/global_route.odb
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/route.sum
+	$(call top_stage,SIGNOFF_MODE=func ROUTE_STOP=global_route $(PNR_RUN),$(TOP_FLOW)/route.tcl,$(TOP_REPORTS)/global_route.log)
+	@cat $(TOP_REPORTS)/global_route_timing.txt
+
 # ECO on the routed top: repair on extracted parasitics in each mode, then fill
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb FORCE
 	$(call content_sum,$< $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(LANE_FLOW)/,clock.tcl report.tcl) \
@@ -309,5 +336,7 @@ include ci.mk
 include signoff.mk
 include levels.mk
 
+
+include classes.mk
 
 -include handoff.mk sizes.mk holdcells.mk

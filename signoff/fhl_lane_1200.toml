@@ -2,10 +2,14 @@
 include = "signoff/fhl_lane_1200.limits.toml"
 design = "designs/fhl_lane_1200.json"
 
+# the build folder, which a trial sets with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/fhl_lane/synth.v"
-def = "build/fhl_lane/final.def"
-gds = "build/fhl_lane/final.gds"
+synth = "$build/fhl_lane/synth.v"
+def = "$build/fhl_lane/final.def"
+gds = "$build/fhl_lane/final.gds"
 
 [[mode]]
 name = "func"

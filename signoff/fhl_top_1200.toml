@@ -3,10 +3,14 @@ include = ["signoff/fhl_top_1200.limits.toml", "signoff/fhl_top.power.toml"]
 design = "designs/fhl_top_1200.json"
 patience = 3
 
+# the build folder, which a trial sets with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/fhl_top/synth.v"
-def = "build/fhl_top/final.def"
-gds = "build/fhl_top/final.gds"
+synth = "$build/fhl_top/synth.v"
+def = "$build/fhl_top/final.def"
+gds = "$build/fhl_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +24,9 @@ vars = { SIGNOFF_MODE = "shift", CORE_PERIOD_PS = "833", MAC_DELAY_PS = "333", I
 
 [[macro]]
 name = "fhl_lane"
-lef = "build/fhl_lane/views/fhl_lane.lef"
-gds = "build/fhl_lane/final.gds"
-lib = { slow = "build/fhl_lane/views/fhl_lane_ss.lib", typical = "build/fhl_lane/views/fhl_lane_tt.lib", fast = "build/fhl_lane/views/fhl_lane_ff.lib" }
+lef = "$build/fhl_lane/views/fhl_lane.lef"
+gds = "$build/fhl_lane/final.gds"
+lib = { slow = "$build/fhl_lane/views/fhl_lane_ss.lib", typical = "$build/fhl_lane/views/fhl_lane_tt.lib", fast = "$build/fhl_lane/views/fhl_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

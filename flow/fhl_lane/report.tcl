@@ -198,3 +198,53 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -scene fast -group_path_count 5 > $report_dir/${stage}_hold_paths.txt
   report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/${stage}_electrical.txt
 }
+
+# worst slack of each path class, setup at the slow corner or hold at the fast one
+# a class is a name and pairs of an option (-from, -through, -to) and the command that finds its objects
+proc report_path_classes {stream classes {delay max}} {
+  set scene [dict get {max slow min fast} $delay]
+  puts $stream [format "%-24s %10s  %s" class [dict get {max "setup SS" min "hold FF"} $delay] "worst path"]
+  foreach {name selection} $classes {
+    set options {}
+    foreach {option command} $selection {
+      set objects [uplevel #0 $command]
+      if {[llength $objects] == 0} {
+        error "path class $name: $command finds nothing"
+      }
+      lappend options $option $objects
+    }
+    set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack {*}$options]
+    if {[llength $paths] == 0} {
+      puts $stream [format "%-24s %10s  %s" $name none "no path timed"]
+      continue
+    }
+    set path [lindex $paths 0]
+    puts $stream [format "%-24s %10.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  }
+}
+
+# path classes of the lane
+proc lane_path_classes {} {
+  set macros [list get_cells [lmap inst [sram_instances] { $inst getName }]]
+  return [list \
+    "capture in" {-from {get_ports cap_in*}} \
+    "capture out" {-to {get_ports cap_out*}} \
+    "mac in" {-from {get_ports -filter "direction == input" mac_*}} \
+    "mac out" {-to {get_ports -filter "direction == output" mac_*}} \
+    "iq in" {-from {get_ports -filter "direction == input" iq_*}} \
+    "iq out" {-to {get_ports -filter "direction == output" iq_*}} \
+    "hub in" {-from {get_ports -filter "direction == input" hub_*}} \
+    "hub out" {-to {get_ports -filter "direction == output" hub_*}} \
+    "sym in" {-from {get_ports -filter "direction == input" sym_*}} \
+    "grid read gather" {-to {get_cells u_uplink.u_grid_read.*}} \
+    "grid write queue" {-to {get_cells u_uplink.u_grid_write.*}} \
+    "compressor" {-to {get_cells u_downlink.u_compress.*}} \
+    "uplink parser" {-to {get_cells u_uplink.u_parser.*}} \
+    "prb buffer" {-to {get_cells u_downlink.u_buffer.*}} \
+    "sram inputs" [list -to $macros] \
+    "sram outputs" [list -from $macros] \
+    "registers" {-to {get_cells u_lane_regs.*}} \
+    "scan out, func mode" {-to {get_ports scan_out*}} \
+    "any" {}]
+}

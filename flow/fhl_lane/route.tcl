@@ -54,6 +54,15 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 report_stage_timing global_route
+set stream [open $report_dir/global_route_classes.txt w]
+report_path_classes $stream [lane_path_classes]
+close $stream
+save_stage global_route
+
+# trials stop here
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global_route"} {
+  exit
+}
 
 # detailed routing starts only near timing closure
 set setup_limit -20

@@ -23,9 +23,22 @@ set view_sdc $view_dir/fhl_lane_views.sdc
 set stream [open $view_sdc w]
 puts $stream [join [lsearch -all -inline -not $lines {set_driving_cell *}] \n]
 close $stream
+# an abstract of a lane past its clock tree carries the tree's own latency, and its wires come from global routes
+set clock_tree [expr {[info exists ::env(LANE_CLOCK_TREE)] && $::env(LANE_CLOCK_TREE)}]
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$clock_tree} {
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name fhl_lane_$corner -cell_name fhl_lane $view_dir/fhl_lane_$corner.lib
 set stream [open $view_dir/fhl_lane_${corner}_clock.txt w]

@@ -103,6 +103,11 @@ close $stream
 
 save_stage global_route
 
+# trials stop here
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global_route"} {
+  exit
+}
+
 # detailed routing starts only near timing closure
 set setup_limit -20
 set worst_setup [worst_slack -max -scene slow]
