@@ -1,6 +1,6 @@
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lane-function top-function lane-place lane-equiv lane-early lane-floorplan top-synth top-early
+CI_STEPS := lane-function top-function lane-bench-1200 top-bench-1200 lane-place lane-equiv lane-early lane-floorplan top-synth top-early
 
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
@@ -48,6 +48,15 @@ ci-lane-function:
 
 ci-top-function:
 	$(call ci_step,top-function,$(call signoff_step,signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS),top-function))
+
+# the 1,200 MHz grade's configurations on the same sources
+CI_GRADE_CHECKS ?= lock,design,bench
+
+ci-lane-bench-1200:
+	$(call ci_step,lane-bench-1200,$(call signoff_step,signoff/$(LANE)_1200.toml --only $(CI_GRADE_CHECKS),lane-bench-1200))
+
+ci-top-bench-1200:
+	$(call ci_step,top-bench-1200,$(call signoff_step,signoff/$(TOP)_1200.toml --only $(CI_GRADE_CHECKS),top-bench-1200))
 
 # lane through global placement
 ci-lane-place:
