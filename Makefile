@@ -294,7 +294,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sum
 # global route, branch delays again, repair and detailed route
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb FORCE
 	$(call content_sum,$< $(TOP_SDC) $(TOP_LANE_FILES) $(addprefix $(LANE_FLOW)/,clock.tcl report.tcl) \
-	  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl route.tcl stage_report.tcl))
+	  $(addprefix $(TOP_FLOW)/,setup.tcl clock.tcl classes.tcl route.tcl stage_report.tcl))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sum
 	$(call top_stage,SIGNOFF_MODE=func $(PNR_RUN),$(TOP_FLOW)/route.tcl,$(TOP_REPORTS)/route.log)

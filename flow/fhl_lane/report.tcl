@@ -201,7 +201,7 @@ proc report_stage_timing {stage} {
 
 # worst slack of each path class, setup at the slow corner or hold at the fast one
 # a class is a name and pairs of an option (-from, -through, -to) and the command that finds its objects
-proc report_path_classes {stream classes {delay max}} {
+proc report_path_classes {stream classes {delay max} {paths_file ""}} {
   set scene [dict get {max slow min fast} $delay]
   puts $stream [format "%-24s %10s  %s" class [dict get {max "setup SS" min "hold FF"} $delay] "worst path"]
   foreach {name selection} $classes {
@@ -221,6 +221,12 @@ proc report_path_classes {stream classes {delay max}} {
     set path [lindex $paths 0]
     puts $stream [format "%-24s %10.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] \
       [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    if {$paths_file ne ""} {
+      set detail [open $paths_file a]
+      puts $detail "path class $name"
+      close $detail
+      report_checks -path_delay $delay -scene $scene -fields {fanout cap slew} {*}$options >> $paths_file
+    }
   }
 }
 

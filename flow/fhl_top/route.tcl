@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(LANE_FLOW_DIR)/clock.tcl
 source $::env(LANE_FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/classes.tcl
 open_stage cts
 set report_dir $::env(REPORT_DIR)
 set rules_file $platform_dir/rcx_patterns.rules
@@ -101,6 +102,12 @@ puts $stream [format "%-6s %10.1f %12.1f %10.1f %10.1f %10d" func [worst_slack -
   [cell_count]]
 close $stream
 
+set stream [open $report_dir/global_route_classes.txt w]
+report_path_classes $stream [top_path_classes]
+close $stream
+set stream [open $report_dir/global_route_classes_hold.txt w]
+report_path_classes $stream [top_path_classes] min
+close $stream
 save_stage global_route
 
 # trials stop here
