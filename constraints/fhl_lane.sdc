@@ -79,8 +79,9 @@ proc port_budget {pattern input_delay output_delay} {
 # extracted parasitics at both levels (plan, section Port budgets): the worst
 # time that the top took outside any of the eight lanes, plus 10 ps, rounded
 # up to 10 ps
-# 1,200 MHz grade: a first draft, the 1.0 GHz set scaled by 0.833, until the
-# trial at 0.833 ns sets it (plan, section Speed grade of 1,200 MHz)
+# 1,200 MHz grade: first set, from the same flat timing of release 1.2, with
+# the top's MAC and capture port delays 67 and 92 ps shorter (plan, section
+# Speed grade of 1,200 MHz)
 #                      group  input  output
 set budgets [dict create \
   1000 {mac_*  560  490
@@ -88,11 +89,11 @@ set budgets [dict create \
         hub_*  320  160
         sym_*  240  240
         cap_*  710  640} \
-  833  {mac_*  467  408
-        iq_*   167  533
-        hub_*  267  133
-        sym_*  200  200
-        cap_*  592  533}]
+  833  {mac_*  430  420
+        iq_*   170  400
+        hub_*  180  70
+        sym_*  170  170
+        cap_*  610  530}]
 foreach {group input_delay output_delay} [dict get $budgets $core_period] {
   port_budget $group $input_delay $output_delay
 }

@@ -46,43 +46,43 @@ reason = "core reset, asserted asynchronously and released by the lane's two-sta
 # the entry for every port is the loosest of the groups' budgets, since a named entry can only tighten it
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.167]
-output_ns = [0.0, 0.133]
+input_ns = [0.0, 0.170]
+output_ns = [0.0, 0.070]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "mac_*"
-input_ns = [0.0, 0.467]
-output_ns = [0.0, 0.408]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "iq_*"
-input_ns = [0.0, 0.167]
-output_ns = [0.0, 0.533]
+input_ns = [0.0, 0.170]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "hub_*"
-input_ns = [0.0, 0.267]
-output_ns = [0.0, 0.133]
+input_ns = [0.0, 0.180]
+output_ns = [0.0, 0.070]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "sym_*"
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.170]
+output_ns = [0.0, 0.170]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cap_*"
-input_ns = [0.0, 0.592]
-output_ns = [0.0, 0.533]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.530]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
