@@ -317,6 +317,37 @@ rows is within its budget, with positive flat slack, at worst +65.5 ps of
 setup and +7.4 ps of hold at FF. The MAC outputs of ``u_lane6`` come closest
 to their budget, 17.4 ps inside it.
 
+Speed grade of 1,200 MHz
+------------------------
+
+Release 2.0 will sign off the same block at a second grade, ``core_clk`` at
+1,200 MHz (0.833 ns), beside 1.0 GHz. No layout of that release exists yet,
+and the figures in these notes are those of release 1.2 at 1.0 GHz. At the
+faster grade the chip around the array must deliver and take the core-clock
+streams within the same share of the period as at 1.0 GHz. A chip whose
+neighbours cannot meet these delays runs the array at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - maximum input and output delay, 1.0 GHz
+     - maximum input and output delay, 1,200 MHz
+   * - ``mac_*``
+     - 0.400 ns
+     - 0.333 ns
+   * - ``iq_*``
+     - 0.500 ns
+     - 0.417 ns
+   * - ``cap_*``
+     - 0.550 ns
+     - 0.458 ns
+   * - ``reg_*``
+     - 2.0 ns on ``ctrl_clk``
+     - 2.0 ns on ``ctrl_clk``
+
+The minimum delays stay at 0, and the driver and load are the same.
+
 Minimum external delay and hold
 -------------------------------
 

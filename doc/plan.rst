@@ -185,7 +185,7 @@ Clocks and modes
 Uncertainty is 30 ps for setup and 10 ps for hold in both modes. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. Crossings
 between the clocks and asynchronous inputs are bounded by ``set_max_delay`` of
-at most 1.0 ns.
+at most one core period.
 
 ``core_clk`` enters at the middle of the south edge. The top's trunk runs
 along the strip to a tap below each lane, which drives the lane's clock pin
@@ -955,10 +955,10 @@ Engineering change of release 1.2
 
 Release 1.2 adds the counter ``DL_CPLANE_LOST`` (offset 0x01E) and settles
 the strobe rules of the C-plane builder (Interfaces of the lane array,
-Downlink). It is built as an engineering change on the routed databases of
-release 1.1, which the frozen flow still rebuilds. The RTL, model and
-testbench changes are patches in ``eco/``, applied by make to a copy in
-``build/eco1/src``.
+Downlink). It was built as an engineering change on the routed databases of
+release 1.1, with the RTL, model and testbench changes as patches applied to
+a copy. The change and its stages rebuild from tag ``v1.2``. The sources of
+later releases hold the change as ordinary code.
 
 The RTL change is small. ``cp_builder`` accepts a strobe only while
 ``LANE_CTRL`` bit 2 is 1 (``strobe_taken``), loads the waiting symbol number
@@ -1017,6 +1017,129 @@ session for each mode with the fast corner alone and on sign-off's own
 reading of the parasitics, and only at ends under +5.0 ps, by hold cells in
 free sites. No cell moves, and setup at SS is checked after the repair. The
 result goes to ``build/fhl_top_eco1``.
+
+Speed grade of 1,200 MHz
+------------------------
+
+Release 2.0 adds a second speed grade: ``core_clk`` at 1,200 MHz (0.833 ns)
+at SS, 0.63 V, 100 C, with the same OCV, uncertainty and hold corner as the
+1.0 GHz grade, ``ctrl_clk`` at 250 MHz and scan shift at 100 MHz. One layout
+of each level serves both grades and is signed off under both
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - lane
+     - top
+   * - 1.0 GHz
+     - ``signoff/fhl_lane.toml``
+     - ``signoff/fhl_top.toml``
+   * - 1,200 MHz
+     - ``signoff/fhl_lane_1200.toml``
+     - ``signoff/fhl_top_1200.toml``
+
+The function is release 1.2's, and every port keeps its cycles (L_DL = 6,
+one capture register a lane, the hub's cycles, the strobe and C-plane
+timing). Inside that the RTL may be restructured: logic moved between
+existing registers, registers duplicated for fanout or distance, logic
+rewritten. No register is added on a path that a port can see.
+
+The constraints read the grade from the mode's variables. ``CORE_PERIOD_PS``
+sets the core period and the bound on the hub crossing and the asynchronous
+resets, and at the top ``MAC_DELAY_PS``, ``IQ_DELAY_PS`` and ``CAP_DELAY_PS``
+set the neighbours' delays, which keep their share of the period. The
+register port keeps its 2.0 ns on ``ctrl_clk``.
+
+.. list-table:: Top port delays
+   :header-rows: 1
+
+   * - ports
+     - 1.0 GHz
+     - 1,200 MHz
+   * - ``mac_*``
+     - 0.400 ns
+     - 0.333 ns (40%)
+   * - ``iq_*``
+     - 0.500 ns
+     - 0.417 ns (50%)
+   * - ``cap_*``
+     - 0.550 ns
+     - 0.458 ns (55%)
+   * - ``reg_*``
+     - 2.0 ns on ``ctrl_clk``
+     - 2.0 ns on ``ctrl_clk``
+
+These delays are the grade's requirement on the chip around the array. At
+the 1.0 GHz delays the capture ends would keep 833 - 550 - 30 = 253 ps from
+the reference, against the 340 to 355 ps that the ``u_lane0`` capture input
+and the ``u_lane7`` capture output take, and neither end can gain a register. A
+chip whose neighbours cannot meet the grade's delays runs the array at
+1.0 GHz.
+
+The lane has a second budget set for the grade, set once before hardening
+and once more from flat timing. The first set starts from the time that the
+top took outside any lane in flat timing of release 1.2. The grade shortens
+the external delays of the MAC and capture ports by 67 and 92 ps and leaves
+the strip's registers and wires as they are, so those groups lose that much
+and the IQ, hub and strobe groups, which run between lane and strip
+registers, keep the time the top took. Each budget then gets 10 ps and is
+rounded up to 10 ps, as the 1.0 GHz set did.
+
+.. list-table:: Lane budgets, 1,200 MHz grade (ps)
+   :header-rows: 1
+
+   * - ports
+     - time the top took at 1.0 GHz, worst lane
+     - change of the top's delay
+     - budget, 1,200 MHz
+     - budget, 1.0 GHz
+   * - ``mac_*`` in, out
+     - 479.6 (``u_lane6``), 472.6 (``u_lane6``)
+     - -67
+     - 430, 420
+     - 560, 490
+   * - ``iq_*`` in, out
+     - 150.5 (``u_lane7``), 381.3 (``u_lane7``)
+     - 0
+     - 170, 400
+     - 200, 640
+   * - ``hub_*`` in, out
+     - 160.2 (``u_lane2``), 53.7 (``u_lane0``)
+     - 0
+     - 180, 70
+     - 320, 160
+   * - ``sym_*`` in
+     - 158.0 (``u_lane7``)
+     - 0
+     - 170
+     - 240
+   * - ``cap_*`` in, out
+     - 685.9 (``u_lane0``), 603.2 (``u_lane7``)
+     - -92
+     - 610, 530
+     - 710, 640
+
+The capture budgets leave 833 - 610 - 30 = 193 ps from the west pin to the
+capture register and 273 ps from the register to the east pin. The trial at
+0.833 ns (``runs/trial-1200.rst``) met both at global route with this set
+(+6.7 and +9.1 ps in the lane, +21.3 and +19.5 ps at the array's ends) and
+left three classes of the top short: the IQ ready input through its hold
+cells (-53.7 ps), and the scan pins in func mode (-103.7 and -90.9 ps). The
+capture register, its port buffers and the top's paths from the west and
+east edges are placed for the capture ends first, since skew on the capture
+register only moves slack between the two ends.
+
+Threshold voltage is the main lever: SLVT may take up to 32% of the cells,
+against 3.1% in the lane and 1.6% in the top at 1.0 GHz and 7.4% and 11.7%
+in the trial, at a cost in leakage and hold. The assumed SRAM power scales
+with the clock, to 3.6 mW for each 256x128 and 1.8 mW for each 256x64 macro
+(30.6 mW a lane). The static drop stays shared as 1% in the lane and 2% in
+the top. At the grade's power release 1.2's lane drops 1.14% on VDD at its
+clock root, where the SRAM clock source stands beside the root buffer, so
+the lane's grid is strengthened there within M1 to M6, or the two are kept
+apart. The top's drop (1.56% at 1.0 GHz) comes near its 2%.
 
 Targets
 -------

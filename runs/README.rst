@@ -200,3 +200,36 @@ Area is the standard-cell area in um2.
      - 0
      - 37,851
      - 5,636
+   * - `trial a, lane <trial-1200.rst>`_
+     - ``fhl_lane``
+     - 9d83441 constraints, merged sources
+     - 0.833 ns, 1.0 GHz budgets scaled: global route, then GDS
+     - +17.6 (+17.5 routed)
+     - 0
+     - +6.7
+     - 0 over real tracks
+     - 0, not run
+     - 34,333
+     -
+   * - `trial b <trial-1200.rst>`_
+     - ``fhl_lane``
+     - 7ba7b76
+     - 0.833 ns, first 1,200 MHz budget set: global route
+     - +6.7
+     - 0
+     - +5.6
+     - 0 over real tracks
+     - not routed
+     - 34,629
+     -
+   * - `trial b <trial-1200.rst>`_
+     - ``fhl_top``
+     - 7ba7b76
+     - 0.833 ns on trial b's lane abstract: global route
+     - -103.7
+     - -5,020
+     - +10.0
+     - 0 over real tracks
+     - not routed
+     - 38,149
+     -
