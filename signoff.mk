@@ -1,7 +1,7 @@
 # full sign-off of both levels from a clean checkout
 # the lane runs whole first, since the top's levels check reads the lane's own run
 # the releases rebuild from their tags (README, Releases)
-.PHONY: signoff signoff-lane signoff-top project-checks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-1200 signoff-top-1200 project-checks
 
 SIGNOFF_FULL = $(SIGNOFF) run -j $(THREADS)
 
@@ -12,6 +12,13 @@ signoff-lane: finish-lane views-lane
 
 signoff-top: signoff-lane finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP).toml
+
+# the same layouts under the 1,200 MHz grade's configurations
+signoff-lane-1200: finish-lane views-lane
+	$(SIGNOFF_FULL) signoff/$(LANE)_1200.toml
+
+signoff-top-1200: signoff-lane-1200 finish-top
+	$(SIGNOFF_FULL) signoff/$(TOP)_1200.toml
 
 # the project's own checks, each failing on a miss that signoff/pending does not list
 project-checks: finish-lane views-lane finish-top views-top
