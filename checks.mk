@@ -50,3 +50,11 @@ xprop-check: $(CELL_MODELS)
 	  SIM_COMMAND="$(call sim_gate_run,$(CHECKS_BUILD)/xprop_lane/files.f,lane_xprop_tb,$(CHECK_SEED))" \
 	  scripts/xprop.sh || status=1; \
 	  exit $$status
+
+# the bench's C-plane strobe test on copies of the RTL with one fault each, at both core periods and with a
+# drifting ctrl_clk: every fault must fail it and the unfaulted copy pass; BENCH_FAULTS names other patches
+.PHONY: bench-faults
+BENCH_FAULTS ?=
+bench-faults:
+	@SIM_COMMAND="$(call sim_run,files.f,fhl_tb,$(CHECK_SEED))" scripts/bench_faults.sh $(CHECKS_BUILD)/bench_faults \
+	  $(BENCH_FAULTS)

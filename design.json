@@ -74,9 +74,9 @@
       "+test=readout_hold +seed=7",
       "+test=downlink_edges,cplane_strobes +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_ctrl +seed=10",
-      "+test=reset_sweep +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_core +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_ctrl,reset_sweep +seed=10",
+      "+test=reset_sweep,reset_ctrl,cplane_strobes +seed=11 +ctrl_ps=4016 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_core +seed=12 +ctrl_ps=3988 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -73,23 +73,25 @@ module fhl_tb;
     end
   end
 
-  localparam real CTRL_PERIOD = 4.0;
+  // +ctrl_ps moves ctrl_clk off 4.0 ns, so that its edges drift across the core_clk cycle
+  real  ctrl_period = 4.0;
 
   initial begin
+    int ctrl_ps;
+    if ($value$plusargs("ctrl_ps=%d", ctrl_ps)) begin
+      ctrl_period = ctrl_ps / 1000.0;
+    end
     forever begin
-      #(CTRL_PERIOD / 2.0);
+      #(ctrl_period / 2.0);
       ctrl_clk = ~ctrl_clk;
     end
   end
 
-  // rising ctrl_clk edges up to a time
-  function automatic longint ctrl_edges_by(realtime at);
-    return longint'($floor((at - CTRL_PERIOD / 2.0) / CTRL_PERIOD)) + 1;
-  endfunction
-
-  // an acknowledge no later than the fourth ctrl_clk edge after rst_n falls is for an access done before it
-  function automatic bit acked_before_core_reset(bit acked, realtime ack_time, realtime reset_time);
-    return acked && ctrl_edges_by(ack_time) - ctrl_edges_by(reset_time) <= 4;
+  // an acknowledge at one of the first four ctrl_clk edges after rst_n falls is for an access done before it
+  // (Interfaces of the lane array, Reset behaviour). reset_edge is the number of edges before the reset, so
+  // the first edge after it has that index.
+  function automatic bit acked_before_core_reset(bit acked, longint ack_edge, longint reset_edge);
+    return acked && ack_edge - reset_edge < 4;
   endfunction
 
   // dut
@@ -274,6 +276,7 @@ module fhl_tb;
   bit            powering_up = 1;
   int            after_release = 0;
   longint        core_reset_cycle = -100;
+  longint        core_reset_edge = -1;
   int            ctrl_low_edges = 0;
   bit            ctrl_reset_acted = 0;
   int            core_low_at_ctrl = 0;
@@ -301,8 +304,10 @@ module fhl_tb;
 
   // register port issue and exact strobe timing
   longint        issue_cycle = -1;
-  longint        ctrl_edge_cycle = -1;
+  longint        issue_edge = -1;
   bit            req_at_edge = 0;
+  bit [15:0]     issue_phases = 0;
+  bit [15:0]     reset_phases = 0;
   longint        timer_issue = -1;
   bit            cplane_capture = 0;
   tx_message     cplane_captured[$];
@@ -339,9 +344,60 @@ module fhl_tb;
     return index;
   endfunction
 
+  // clock edges seen, in ps. ctrl_slots holds for each ctrl_clk edge the core cycle that follows it.
+  longint        ctrl_slots[$];
+  longint        ctrl_edge_ps[$];
+  longint        core_edge_ps = -1;
+  longint        core_step_ps = 0;
+  longint        core_edges_seen = 0;
+
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   always @(posedge core_clk) begin
+    longint now;
+    now = now_ps();
+    if (core_edge_ps >= 0) begin
+      core_step_ps = now - core_edge_ps;
+    end
+    core_edge_ps = now;
+    core_edges_seen = cycle + 1;
     cycle <= cycle + 1;
   end
+
+  // an edge not yet seen is placed from the last periods seen, which the bench's clocks keep exactly
+  function automatic longint edge_slot(longint index);
+    longint last;
+    longint at;
+    last = ctrl_slots.size() - 1;
+    if (index <= last) begin
+      return ctrl_slots[index];
+    end
+    at = ctrl_edge_ps[last] + (index - last) * (ctrl_edge_ps[last] - ctrl_edge_ps[last - 1]);
+    return core_edges_seen + 1 + (at - core_edge_ps) / core_step_ps;
+  endfunction
+
+  function automatic bit on_clock_edge(longint at);
+    longint ctrl_step_ps;
+    if (core_step_ps <= 0 || ctrl_edge_ps.size() < 2) begin
+      return 0;
+    end
+    ctrl_step_ps = ctrl_edge_ps[$] - ctrl_edge_ps[$ - 1];
+    return (at - core_edge_ps) % core_step_ps == 0 || (at - ctrl_edge_ps[$]) % ctrl_step_ps == 0;
+  endfunction
+
+  // a reset that changes on a rising clock edge would leave its order against the flops to the simulator,
+  // so it is moved on by a picosecond
+  task automatic clear_of_edges(real length_ns);
+    real length_ps;
+    length_ps = length_ns * 1000.0;
+    while (on_clock_edge(now_ps()) || on_clock_edge(now_ps() + longint'(length_ps))) begin
+      #0.001;
+    end
+  endtask
 
   // reset window at the top ports
   // outputs read at an edge were set by the edge before, so the window covers the
@@ -421,12 +477,33 @@ module fhl_tb;
   // the core cycle that follows the ctrl_clk edge at which the register port takes a request. the port
   // takes it at the first edge that sees reg_req, provided the last acknowledge has settled.
   always @(posedge ctrl_clk) begin
-    ctrl_edge_cycle = cycle + 1;
+    longint now;
+    now = now_ps();
+    if (core_step_ps > 0 && (now - core_edge_ps) % core_step_ps == 0) begin
+      fail("ctrl_clk rises with core_clk, so the order of the crossing flops is the simulator's");
+    end
+    if (ctrl_slots.size() >= 2 && edge_slot(ctrl_slots.size()) != cycle + 1) begin
+      fail($sformatf("ctrl_clk edge before core cycle %0d, placed before %0d", cycle + 1, edge_slot(ctrl_slots.size())));
+    end
+    ctrl_slots.push_back(cycle + 1);
+    ctrl_edge_ps.push_back(now);
     if (reg_bus.req === 1'b1 && !req_at_edge) begin
       issue_cycle = cycle + 1;
+      issue_edge = ctrl_slots.size() - 1;
+      issue_phases[(now - core_edge_ps) * 16 / core_step_ps] = 1'b1;
     end
     req_at_edge = reg_bus.req === 1'b1;
   end
+
+  // bounds on the core cycles from the register port taking the last access to the hub's answer. the answer
+  // is seen at the second ctrl_clk edge before reg_ack rises and missed at the third.
+  function automatic longint answer_earliest();
+    return ctrl_slots[master.ack_edge - 3] - ctrl_slots[issue_edge];
+  endfunction
+
+  function automatic longint answer_latest();
+    return ctrl_slots[master.ack_edge - 2] - 1 - ctrl_slots[issue_edge];
+  endfunction
 
   // capture bus
 
@@ -1659,7 +1736,10 @@ module fhl_tb;
 
   // assert one or both resets for length_ns, from a time off every clock edge
   task automatic pulse_reset(bit core, bit control, real length_ns);
+    clear_of_edges(length_ns);
+    reset_phases[(now_ps() - ctrl_edge_ps[$]) * 16 / (ctrl_edge_ps[$] - ctrl_edge_ps[$ - 1])] = 1'b1;
     if (core) begin
+      core_reset_edge = reg_bus.edges;
       rst_n = 1'b0;
       clear_bench_state();
     end
@@ -2135,9 +2215,8 @@ module fhl_tb;
     section_t entry;
     section_t version_a;
     section_t version_b;
-    longint started;
-    longint plain_longest;
-    longint table_longest;
+    longint plain_answer;
+    longint table_answer;
     longint last_ack;
     int start_prb;
     int held_lanes[$];
@@ -2215,23 +2294,19 @@ module fhl_tb;
     dl[1].table_alternative[7] = 64'(version_b);
     dl[1].has_alternative[7] = 1;
     wait_until(strobe_late(5) + 60);
-    plain_longest = 0;
-    table_longest = 0;
+    plain_answer = NEVER;
+    table_answer = 0;
     for (int round = 0; round < 4; round++) begin
-      started = cycle;
       lane_read(1, EAXC_ID, data);
-      plain_longest = cycle - started > plain_longest ? cycle - started : plain_longest;
-      started = cycle;
+      plain_answer = answer_latest() < plain_answer ? answer_latest() : plain_answer;
       version_b.last = version_a.last;
       lane_write(1, TABLE_BASE + 14, round % 2 == 0 ? 32'(64'(version_b)) : 32'(64'(version_a)));
-      table_longest = cycle - started > table_longest ? cycle - started : table_longest;
-      started = cycle;
+      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
       lane_write(1, TABLE_BASE + 15, round % 2 == 0 ? 32'(64'(version_b) >> 32) : 32'(64'(version_a) >> 32));
-      table_longest = cycle - started > table_longest ? cycle - started : table_longest;
+      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
       dl[1].table_words[7] = 64'(version_a);
-      started = cycle;
       lane_read(1, TABLE_BASE + 2 * (round + 2), data);
-      table_longest = cycle - started > table_longest ? cycle - started : table_longest;
+      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
       if (data != 32'(64'(entries[round + 2]))) begin
         fail($sformatf("lane 1 table entry %0d read during the walk gave %h", round + 2, data));
       end
@@ -2240,11 +2315,13 @@ module fhl_tb;
     if (last_ack >= tx_hold_end[1]) begin
       fail("table accesses did not finish while mac_tx_ready was held low");
     end
-    // two more core cycles can move the acknowledge to the next ctrl_clk edge
-    if (table_longest > plain_longest + int'(CTRL_PERIOD / core_period) + 1) begin
-      fail($sformatf("table access took %0d cycles during the walk, a plain register access %0d", table_longest, plain_longest));
+    // a table access adds at most two core cycles to the hub's answer (Interfaces of the lane array, Section table)
+    if (table_answer > plain_answer + 2) begin
+      fail($sformatf("table access answered at least %0d cycles after the port took it during the walk, a plain register access within %0d",
+                     table_answer, plain_answer));
     end
-    note($sformatf("during the held walk: register access %0d cycles, table access up to %0d cycles", plain_longest, table_longest));
+    note($sformatf("during the held walk: register access answered within %0d cycles, table access after at least %0d cycles",
+                   plain_answer, table_answer));
     dl[1].table_words[7] = 64'(version_b);
     dl[1].table_alternative[7] = 64'(version_a);
     wait_until(strobe_late(16) + 100);
@@ -2847,7 +2924,6 @@ module fhl_tb;
     bit [31:0] value;
     bit acked;
     int lane;
-    realtime reset_time;
     bit [31:0] high;
     basic_lanes(GRID_PRBS, 7, 0);
     start_timer(1000, 1);
@@ -2918,14 +2994,13 @@ module fhl_tb;
     wait_until(reset_at);
     #0.25;
     note("rst_n alone during an ETH_DST_LO write and traffic");
-    reset_time = $realtime;
     pulse_reset(1, 0, 16.0);
     wait_background();
     if (!acked) begin
       fail("write across rst_n was not acknowledged");
     end
     master.keep = 1;
-    if (acked_before_core_reset(acked, master.ack_time, reset_time)) begin
+    if (acked_before_core_reset(acked, master.ack_edge, core_reset_edge)) begin
       reg_expect(lane_address(lane, ETH_DST_LO), 0, '1, "ETH_DST_LO written just before rst_n");
     end else begin
       reg_expect(lane_address(lane, ETH_DST_LO), value, '1, "ETH_DST_LO written across rst_n");
@@ -3051,6 +3126,8 @@ module fhl_tb;
       pulse_reset(0, 1, 16.0);
       wait_background();
       wait_ctrl_release();
+      // an abandoned access is carried out or not, as its command had reached the core side or not, which
+      // the phase of the clocks decides (Interfaces of the lane array, Reset behaviour)
       case (kind)
         0: begin
           reg_read(lane_address(lane, VLAN_TCI), back);
@@ -3098,7 +3175,6 @@ module fhl_tb;
     bit [31:0] new_value;
     bit [31:0] data;
     bit [31:0] back;
-    realtime reset_time;
     bit acknowledged_first;
     bit [31:0] stale_before;
     bit [31:0] stale_after;
@@ -3127,7 +3203,6 @@ module fhl_tb;
     end
     wait_cycles(offset);
     #0.25;
-    reset_time = $realtime;
     pulse_reset(kind != 1, kind != 0, 16.0);
     wait_background();
     if (kind != 0) begin
@@ -3154,8 +3229,8 @@ module fhl_tb;
     end
     // a write acknowledged before rst_n or in the four ctrl_clk edges after it is cleared by it,
     // one acknowledged later was done again after the reset
-    acknowledged_first = acked_before_core_reset(acked, master.ack_time, reset_time);
-    if (kind == 0 && acknowledged_first && master.ack_time > reset_time) begin
+    acknowledged_first = acked_before_core_reset(acked, master.ack_edge, core_reset_edge);
+    if (kind == 0 && acknowledged_first && master.ack_edge >= core_reset_edge) begin
       acks_after_core_reset++;
     end
     reg_read(address, back);
@@ -3165,6 +3240,8 @@ module fhl_tb;
                        acknowledged_first ? 0 : new_value));
       end
       1: begin
+        // an abandoned write took effect if its command had reached the core side (Interfaces of the lane array,
+        // Reset behaviour)
         if (back != new_value && (acked || back != old_value)) begin
           fail($sformatf("write to %h %s across ctrl_rst_n at offset %0d left %h, expected %s%h", address,
                          acked ? "acknowledged" : "abandoned", offset, back, acked ? "" : "the old value or ", new_value));
@@ -3214,10 +3291,6 @@ module fhl_tb;
   localparam int WALK_PERIOD = 101;
   localparam int HOLD_MESSAGES = 4;
 
-  function automatic int ctrl_step();
-    return int'(CTRL_PERIOD / core_period);
-  endfunction
-
   // the hub writes a top register and puts a lane command on hub_req in the same cycle, HUB_DELAY cycles
   // after the register port takes the request. hub_* and sym_* then pass the same station stages to the lane.
   localparam int HUB_DELAY = 3;
@@ -3231,38 +3304,47 @@ module fhl_tb;
     return timer_issue + HUB_DELAY + 1 + STATION_STAGES + 1 + index * sym_period;
   endfunction
 
+  // the first core cycle from earliest on that follows a ctrl_clk edge
   function automatic longint slot_after(longint earliest);
-    longint slot;
-    slot = ctrl_edge_cycle;
-    while (slot < earliest) begin
-      slot += ctrl_step();
+    longint index;
+    index = ctrl_slots.size();
+    while (edge_slot(index) < earliest) begin
+      index++;
     end
-    return slot;
+    return edge_slot(index);
   endfunction
 
-  // a register write that the port takes at the ctrl_clk edge just before core cycle slot
+  // a register write that the port takes at the ctrl_clk edge just before core cycle slot. the request
+  // rises at the falling edge before that edge.
   task automatic write_in_slot(longint slot, int address, bit [31:0] data);
     do begin
-      @(posedge ctrl_clk);
-    end while (cycle + 1 + ctrl_step() < slot);
-    if (cycle + 1 + ctrl_step() != slot) begin
+      @(negedge ctrl_clk);
+    end while (edge_slot(ctrl_slots.size()) < slot);
+    if (edge_slot(ctrl_slots.size()) != slot) begin
       fail($sformatf("no ctrl_clk edge before core cycle %0d for the write to %h", slot, address));
     end
+    master.keep = 1;
     reg_write(address, data);
     if (issue_cycle != slot) begin
       fail($sformatf("write to %h taken by the port before cycle %0d, planned before %0d", address, issue_cycle, slot));
     end
   endtask
 
-  // the timer restarted from symbol 0, with lane 0's mac_tx_ready held low from now on
-  task automatic restart_timer(int period);
+  // the timer restarted from symbol 0, with lane 0's mac_tx_ready held low from now on. the TIMER_CTRL
+  // write goes in the given slot, or as soon as the last acknowledge has settled.
+  task automatic restart_timer(int period, longint slot = -1);
     longint requested;
     tx_hold_start[0] = cycle;
     tx_hold_end[0] = NEVER;
     reg_write(SYM_PERIOD, period);
-    repeat (3) @(posedge ctrl_clk);
     requested = cycle;
-    reg_write(TIMER_CTRL, 1);
+    if (slot < 0) begin
+      repeat (3) @(posedge ctrl_clk);
+      requested = cycle;
+      reg_write(TIMER_CTRL, 1);
+    end else begin
+      write_in_slot(slot, TIMER_CTRL, 1);
+    end
     if (issue_cycle <= requested) begin
       fail("TIMER_CTRL write not seen at the register port");
     end
@@ -3414,15 +3496,19 @@ module fhl_tb;
 
   // a clearing write of DL_CPLANE_LOST with hub_req lead cycles before strobe 3 is on sym_strobe, where
   // strobe 3 replaces the waiting strobe 2. the lane takes strobe 3 a cycle later, so it counts after the clear
-  // unless lead is negative. the period is picked so that a ctrl_clk edge falls where the write must be taken.
+  // unless lead is negative. the timer starts at a ctrl_clk edge ahead, with the period picked so that a later
+  // edge falls where the clearing write must be taken.
   task automatic clear_against_event(int lead);
     int period;
+    longint start;
     longint slot;
-    period = WALK_PERIOD;
-    while ((HUB_DELAY + 1 + STATION_STAGES + 3 * period - lead - LANE_REQ) % ctrl_step() != 0) begin
+    start = slot_after(cycle + 80);
+    period = WALK_PERIOD - 1;
+    do begin
       period++;
-    end
-    restart_timer(period);
+      slot = start + HUB_DELAY + 1 + STATION_STAGES + 3 * period - lead - LANE_REQ;
+    end while (slot_after(slot) != slot);
+    restart_timer(period, start);
     tx_hold_end[0] = strobe_taken(3) + 20;
     dl[0].take_strobe(0);
     dl[0].take_strobe(1);
@@ -3609,7 +3695,7 @@ module fhl_tb;
     fork
       pulse_reset(1, 0, 24.0);
     join_none
-    #(3 * CTRL_PERIOD);
+    #(3 * ctrl_period);
     reg_access(0, lane_address(0, DL_CPLANE_LOST), 0, data, acked);
     if (!acked || data != 0) begin
       fail($sformatf("DL_CPLANE_LOST read across rst_n: acknowledged %0d with %0d, expected 0", acked, data));
@@ -3634,9 +3720,6 @@ module fhl_tb;
     section_t entries[$];
     section_t entry;
     bit [31:0] data;
-    if (ctrl_step() * core_period != CTRL_PERIOD) begin
-      fail("the test needs a whole number of core_clk cycles in a ctrl_clk cycle");
-    end
     for (int lane = 0; lane < LANES; lane++) begin
       set_read_delay(lane, 4095);
     end
@@ -3705,6 +3788,8 @@ module fhl_tb;
     note($sformatf("%0d mac_rx beats waited in the parser's skid entry", skid_beats));
     note($sformatf("%0d register accesses, longest %0d ctrl_clk cycles; %0d capture beats checked", master.accesses,
                    master.longest, cap_checked));
+    note($sformatf("requests taken at %0d of 16 phases of core_clk, resets at %0d of 16 phases of ctrl_clk",
+                   $countones(issue_phases), $countones(reset_phases)));
     note($sformatf("%0d cycles without a beat inside U-plane messages after an accepted beat", uplane_gaps));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
@@ -3757,7 +3842,8 @@ module fhl_tb;
   task automatic restart_bench();
     wait_background();
     @(posedge ctrl_clk);
-    #(CTRL_PERIOD / 2.0 + 0.1);
+    #(ctrl_period / 2.0 + 0.1);
+    clear_of_edges(16.15);
     rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
     init_bench();

@@ -9,6 +9,11 @@ interface fhl_reg_if (
   logic [31:0] wdata;
   logic        ack;
   logic [31:0] rdata;
+  longint      edges = 0;
+
+  always @(posedge ctrl_clk) begin
+    edges <= edges + 1;
+  end
 
 endinterface
 
@@ -96,7 +101,7 @@ package fhl_tb_pkg;
     virtual fhl_reg_if  bus;
     bit                 keep;
     bit                 open;
-    realtime            ack_time;
+    longint             ack_edge;
     longint             accesses;
     longint             longest;
     int                 timeout;
@@ -134,7 +139,7 @@ package fhl_tb_pkg;
         if (bus.ack === 1'b1) begin
           read_data = bus.rdata;
           acked = 1;
-          ack_time = $realtime - 2.0;
+          ack_edge = bus.edges - 1;
           break;
         end
         if (!bus.ctrl_rst_n) begin
