@@ -150,7 +150,7 @@ Faults
 ------
 
 ``make bench-faults`` (``scripts/bench_faults.sh``) copies ``rtl/`` once
-for the unfaulted design and once for each patch of ``tests/faults``, runs
+for the unfaulted design and once for each patch of ``tests/cases/bench_faults``, runs
 the bench on each copy with the project's simulator, ``+test=cplane_strobes
 +seed=8`` at 1.0 ns, 0.833 ns, and 1.0 ns with ``+ctrl_ps=4016``, in 16 s
 in all. It exits with 1 when a fault copy passes, the unfaulted copy fails or
@@ -193,7 +193,7 @@ The copy with ``clear_wins`` also fails the clearing write of
 ``DL_CPLANE_LOST`` in the cycle of a lost strobe (``clearing write 0 cycles
 before a lost strobe: DL_CPLANE_LOST reads 0, expected 1``) at all three
 periods. Given a patch that only rewords a comment (``make bench-faults
-BENCH_FAULTS=tests/faults/bad/comment_only.patch``), the script reported that
+BENCH_FAULTS=tests/cases/bench_faults/bad/comment_only.patch``), the script reported that
 copy as passing at all three periods and exited with 1:
 
 ::

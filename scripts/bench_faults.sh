@@ -16,7 +16,7 @@ for patch in "$@"; do
 done
 cd "$root"
 if [ "${#patches[@]}" -eq 0 ]; then
-  patches=(tests/faults/*.patch)
+  patches=(tests/cases/bench_faults/*.patch)
 fi
 for patch in "${patches[@]}"; do
   [ -f "$patch" ] || fail "$patch does not exist"
