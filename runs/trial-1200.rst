@@ -59,7 +59,8 @@ them (``make path-classes-lane`` and ``path-classes-top`` with
 top, lie within 1.3 ps of sign-off's. The 0.833 ns column is trial b's own
 global route stage (``global_route_classes.txt`` of each level). The top
 times each lane through its abstract, so a class through a lane pin includes
-the lane's own part.
+the lane's own part. Every figure is an estimate: the top rests on the
+lane's abstract, and paths through the SRAMs on their typical-only views.
 
 .. list-table:: Lane
    :header-rows: 1
