@@ -195,7 +195,8 @@ Reset behaviour
 ``rst_n`` resets the core domain of the whole array, and ``ctrl_rst_n`` the
 control domain (the register port side of the hub). Both are asserted
 asynchronously and released through two-stage synchronizers. The minimum
-length of either reset is 16 ns.
+length of either reset is 16 ns, which is four ``ctrl_clk`` cycles at
+250 MHz and is enough for a ``ctrl_clk`` up to 1% slower.
 
 From the first ``core_clk`` edge after ``rst_n`` falls until the fourth
 edge after it rises, every ready output of the array is low and every valid
@@ -221,8 +222,8 @@ a sequence tag and the hub discards an acknowledge whose tag it is not waiting
 for, and counts it in ``HUB_STALE``. An access abandoned by ``ctrl_rst_n``
 may still be carried out if its command had reached the core side. After
 ``rst_n`` falls, ``reg_ack`` can still rise at one of the next four
-``ctrl_clk`` edges, only for an access that the core side had already carried
-out; that access counts as done and the core reset then clears its effect.
+``ctrl_clk`` edges (an edge at the instant of the fall counts as the first),
+only for an access that the core side had already carried out; that access counts as done and the core reset then clears its effect.
 From the first ``ctrl_clk`` edge after ``ctrl_rst_n`` falls until it is
 released, ``reg_ack`` is low and requests are ignored. The control reset is
 not carried into the core domain.
@@ -308,6 +309,14 @@ until the next one.
 
 Hub to lane
 ~~~~~~~~~~~
+
+The hub takes an access at the ``ctrl_clk`` edge at which the register port
+takes ``reg_req``. Cycle c is the ``core_clk`` cycle that begins at the first
+``core_clk`` edge after that ``ctrl_clk`` edge. The hub writes a top register
+in cycle c + 3, and for a lane register it puts the command on the strip's
+side in cycle c + 3, from where it reaches the lane's ``hub_req`` in cycle
+c + 7, whatever the lane. These cycles hold at every ratio and phase of the
+two clocks.
 
 The hub sends a command as a one-cycle pulse on ``hub_req`` with ``hub_we``,
 ``hub_addr`` and ``hub_wdata``. The lane answers with a one-cycle pulse on
