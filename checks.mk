@@ -51,8 +51,9 @@ xprop-check: $(CELL_MODELS)
 	  scripts/xprop.sh || status=1; \
 	  exit $$status
 
-# the bench's C-plane strobe test on copies of the RTL with one fault each, at both core periods and with a
-# drifting ctrl_clk: every fault must fail it and the unfaulted copy pass; BENCH_FAULTS names other patches
+# the bench on copies of the RTL with one fault each, at both core periods and with a drifting ctrl_clk: every
+# fault must fail with the first error that its patch expects, and the unfaulted copy pass; BENCH_FAULTS names
+# other patches
 .PHONY: bench-faults
 BENCH_FAULTS ?=
 bench-faults:

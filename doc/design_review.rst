@@ -8,7 +8,10 @@ review and R12 to R17 from a second review of the corrected plan. R18 to R27
 came from a review of the clock changes of release 1.1, worked on trial
 layouts of the top before run top-r10. R28 to R36 came from a review of the
 specification change and the ECO plan of release 1.2, worked on the patched
-RTL and on a trial of the lane's change. The fixes
+RTL and on a trial of the lane's change. R37 to R39 came from a review of
+the 1,200 MHz grade's plan, and R40 to R44 from a review of the testbench
+change that followed, worked by hand at both core periods and on trial
+builds of the bench. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
 selects them (``+test=NAME``). All twelve runs pass on the RTL of run
@@ -411,3 +414,85 @@ lane-r7 and top-r10.
      - low
      - Both reworded.
      - Reading of the specification and the patch.
+   * - R37
+     - The testbench took a ``ctrl_clk`` period as int(4.0 / 0.833) = 5 core
+       cycles and stopped at 0.833 ns, since 5 x 0.833 ns is not 4.0 ns. Its
+       write slots and its search for a clearing write's period assumed an
+       edge every whole number of core cycles.
+     - high
+     - The bench records each ``ctrl_clk`` edge with the core cycle that
+       follows it and places every slot from observed and predicted edges.
+       Run 11 drifts ``ctrl_clk`` to 4.016 ns.
+     - All twelve runs under the four configurations; ``make bench-faults``
+       at 1.0 ns, 0.833 ns and with the drifting clock
+       (``runs/bench-periods.rst``).
+   * - R38
+     - At the 1.0 GHz delays of 400, 500 and 550 ps the capture ends keep
+       833 - 550 - 30 = 253 ps at 0.833 ns against the 340 to 355 ps that
+       they take, with no register allowed, so the grade could not close.
+     - high
+     - The grade's delays keep their share of the period (40%, 50%, 55%),
+       stated as its requirement on the neighbours. The same layout is also
+       signed off at 1.0 GHz with the specification's delays.
+     - Plan and integration notes, Speed grade of 1,200 MHz; sign-off under
+       both grades' configurations.
+   * - R39
+     - Even at the grade's delays the capture ends limit: scaled from flat
+       timing of release 1.1 the ``u_lane0`` input reads about -9.5 ps and
+       the ``u_lane7`` output +5.0 ps, and skew on the capture register
+       cannot mend their sum.
+     - medium
+     - The lane's first budget set of the grade budgets the capture ends
+       first (610 and 530 ps), and the capture register and the top's edge
+       paths are placed for them.
+     - Trial b at global route: +6.7 and +9.1 ps in the lane, +21.3 and
+       +19.5 ps at the array's ends (``runs/trial-1200.rst``).
+   * - R40
+     - A table access may answer at most two core cycles after a register
+       access, but the port sees the answer only at ``ctrl_clk`` edges: at
+       1.0 ns a table answer three cycles late passed, and four plain samples
+       could alias the bound to 18 cycles at 0.833 ns.
+     - medium
+     - Each table access of ``registers`` now follows a plain read at the
+       same phase, so the bound cannot alias. The port's resolution stays:
+       a table answer 4 cycles late fails at 1.0 ns, 3 at 0.833 ns, and the
+       record says so.
+     - ``registers`` (run 3); ``table_late`` in ``make bench-faults``.
+   * - R41
+     - A lane that applied a new ``LANE_CTRL`` to strobes one cycle late
+       passed every run, since the bench checked the rule only with margin.
+     - medium
+     - ``ctrl_against_strobe`` in ``cplane_strobes`` puts the ``LANE_CTRL``
+       write's ``hub_req`` at s - 1 and at s of strobe 1, setting and
+       clearing bit 2, and expects exactly the specified walks.
+     - ``cplane_strobes`` (runs 8 and 11); ``lane_ctrl_late`` and
+       ``lane_ctrl_early`` in ``make bench-faults``.
+   * - R42
+     - The bench took the hub's three cycles from the register port to
+       ``hub_req`` from the RTL, and a hub one stage longer, which the
+       specification allowed, failed its exact-cycle tests.
+     - low
+     - The specification gives the hub's cycles (Hub to lane): the top
+       register write in cycle c + 3 and the lane's ``hub_req`` in cycle
+       c + 7 after the ``ctrl_clk`` edge that takes the access.
+     - ``cplane_strobes`` (clear against event), runs 8 and 11.
+   * - R43
+     - The fault check counted any failure as a catch, ran one seed of one
+       test, and lacked the boundary faults that the exact slots exist for
+       (a clear one cycle early or late, ``LANE_CTRL`` late).
+     - low
+     - Each fault patch names its expected first error (and test), and a
+       copy counts as caught only with that error. Clears one cycle early
+       and late and ``LANE_CTRL`` a cycle late or early were added, and the
+       table answer 4 cycles late.
+     - ``make bench-faults``, also in CI.
+   * - R44
+     - The phase coverage of the drift runs was printed but not checked, and
+       run 12 met only 2 of 16 reset phases at 1.0 ns.
+     - low
+     - A run given ``+ctrl_ps`` fails below 16 of 16 request phases, and
+       below 16 of 16 reset phases where it runs a reset test.
+       ``reset_core`` ends with 16 core resets during accesses, one at each
+       sixteenth of the ``ctrl_clk`` period.
+     - Runs 11 and 12; ``reset_ctrl`` alone at 4.016 ns met 10 of 16 reset
+       phases and failed the check.

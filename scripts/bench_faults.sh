@@ -22,10 +22,18 @@ for patch in "${patches[@]}"; do
   [ -f "$patch" ] || fail "$patch does not exist"
 done
 
-test_name=cplane_strobes
+default_test=cplane_strobes
 seed=8
 drift_ps=4016
 runs=("1.0" "0.833" "1.0 +ctrl_ps=$drift_ps")
+
+# a patch opens with the bench's expected first error and, optionally, the test that shows it:
+#   expect: DL_CPLANE_LOST reads 0
+#   test: registers
+# patch skips these lines as leading text
+header() {
+  sed -n "/^--- /q; s/^$2: *//p" "$1" | head -n 1
+}
 
 # one copy of rtl/ for the unfaulted design and one for each fault, each with its file list
 build() {
@@ -43,7 +51,7 @@ build() {
 
 # prints pass, fail (the bench's own verdict) or broken (no verdict)
 run() {
-  local dir=$1 period=$2 extra=$3 log=$4
+  local dir=$1 test_name=$2 period=$3 extra=$4 log=$5
   local status=0
   (cd "$dir" && timeout 300 $SIM_COMMAND "+test=$test_name" "+seed=$seed" $extra "+period_ns=$period") \
     > "$log" 2>&1 || status=$?
@@ -58,10 +66,18 @@ run() {
 
 names=(unfaulted)
 sources=("")
+tests=("")
+expects=("")
 for patch in "${patches[@]}"; do
   names+=("$(basename "$patch" .patch)")
   sources+=("$patch")
+  test_name=$(header "$patch" test)
+  tests+=("${test_name:-$default_test}")
+  expects+=("$(header "$patch" expect)")
 done
+
+# the unfaulted copy runs every test that a fault is judged by
+tests[0]=$(printf '%s\n' "${tests[@]:1}" | sort -u | paste -sd ' ')
 
 for i in "${!names[@]}"; do
   build "${names[$i]}" "${sources[$i]}"
@@ -70,27 +86,36 @@ done
 status=0
 for i in "${!names[@]}"; do
   name=${names[$i]}
+  expect=${expects[$i]}
   want=fail
   [ "$name" = unfaulted ] && want=pass
-  for entry in "${runs[@]}"; do
-    period=${entry%% *}
-    extra=""
-    [ "$entry" != "$period" ] && extra=${entry#* }
-    label="period_ns=$period${extra:+ ${extra#+}}"
-    log="$out/$name/$(echo "$label" | tr ' =' '_-').log"
-    result=$(run "$out/$name" "$period" "$extra" "$log")
-    first=$(grep -m1 '^ERROR' "$log" | cut -c1-110 || true)
-    if [ "$result" = "$want" ]; then
+  for test_name in ${tests[$i]}; do
+    for entry in "${runs[@]}"; do
+      period=${entry%% *}
+      extra=""
+      [ "$entry" != "$period" ] && extra=${entry#* }
+      label="$test_name period_ns=$period${extra:+ ${extra#+}}"
+      log="$out/$name/$(echo "$label" | tr ' =' '_-').log"
+      result=$(run "$out/$name" "$test_name" "$period" "$extra" "$log")
+      error=$(grep -m1 '^ERROR cycle' "$log" || true)
+      first=${error:0:150}
       verdict=ok
-    else
-      verdict=WRONG
-      status=1
-    fi
-    printf '%-20s %-30s %-7s expected %-5s %-6s %s\n' "$name" "$label" "$result" "$want" "$verdict" "$first"
+      if [ "$result" != "$want" ]; then
+        verdict=WRONG
+      elif [ "$want" = fail ] && [ -z "$expect" ]; then
+        verdict=WRONG
+        first="the patch gives no expected first error"
+      elif [ "$want" = fail ] && [[ "$error" != *"$expect"* ]]; then
+        verdict=WRONG
+        first="expected '$expect', got: $first"
+      fi
+      [ "$verdict" = ok ] || status=1
+      printf '%-20s %-45s %-7s expected %-5s %-6s %s\n' "$name" "$label" "$result" "$want" "$verdict" "$first"
+    done
   done
 done
 
 if [ "$status" -ne 0 ]; then
-  fail "a fault went unseen or the unfaulted design failed; logs in $out"
+  fail "a fault went unseen or gave another first error, or the unfaulted design failed; logs in $out"
 fi
-echo "bench_faults: every fault caught at every period, the unfaulted design passes"
+echo "bench_faults: every fault caught at every period with its expected first error, the unfaulted design passes"

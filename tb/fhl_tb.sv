@@ -75,11 +75,13 @@ module fhl_tb;
 
   // +ctrl_ps moves ctrl_clk off 4.0 ns, so that its edges drift across the core_clk cycle
   real  ctrl_period = 4.0;
+  bit   ctrl_drift = 0;
 
   initial begin
     int ctrl_ps;
     if ($value$plusargs("ctrl_ps=%d", ctrl_ps)) begin
       ctrl_period = ctrl_ps / 1000.0;
+      ctrl_drift = 1;
     end
     forever begin
       #(ctrl_period / 2.0);
@@ -308,6 +310,7 @@ module fhl_tb;
   bit            req_at_edge = 0;
   bit [15:0]     issue_phases = 0;
   bit [15:0]     reset_phases = 0;
+  bit            reset_tests = 0;
   longint        timer_issue = -1;
   bit            cplane_capture = 0;
   tx_message     cplane_captured[$];
@@ -369,15 +372,27 @@ module fhl_tb;
   end
 
   // an edge not yet seen is placed from the last periods seen, which the bench's clocks keep exactly
-  function automatic longint edge_slot(longint index);
+  function automatic longint edge_ps(longint index);
     longint last;
-    longint at;
-    last = ctrl_slots.size() - 1;
+    last = ctrl_edge_ps.size() - 1;
     if (index <= last) begin
+      return ctrl_edge_ps[index];
+    end
+    return ctrl_edge_ps[last] + (index - last) * (ctrl_edge_ps[last] - ctrl_edge_ps[last - 1]);
+  endfunction
+
+  function automatic longint edge_slot(longint index);
+    if (index < ctrl_slots.size()) begin
       return ctrl_slots[index];
     end
-    at = ctrl_edge_ps[last] + (index - last) * (ctrl_edge_ps[last] - ctrl_edge_ps[last - 1]);
-    return core_edges_seen + 1 + (at - core_edge_ps) / core_step_ps;
+    return core_edges_seen + 1 + (edge_ps(index) - core_edge_ps) / core_step_ps;
+  endfunction
+
+  // ps from the last core_clk edge up to a ctrl_clk edge
+  function automatic longint edge_phase(longint index);
+    longint offset;
+    offset = (edge_ps(index) - core_edge_ps) % core_step_ps;
+    return offset < 0 ? offset + core_step_ps : offset;
   endfunction
 
   function automatic bit on_clock_edge(longint at);
@@ -2207,6 +2222,77 @@ module fhl_tb;
     end
   endtask
 
+  // bounds on the hub's answer to plain reads and table accesses of lane 1, taken in pairs
+  longint        plain_bound;
+  longint        table_bound;
+  longint        pair_gap;
+  longint        pair_phases[$];
+
+  function automatic longint phase_distance(longint first, longint second);
+    longint gap;
+    gap = first > second ? first - second : second - first;
+    return core_step_ps - gap < gap ? core_step_ps - gap : gap;
+  endfunction
+
+  // the request rises at the falling edge just before the ctrl_clk edge of the given index
+  task automatic request_at_edge(longint target);
+    while (ctrl_slots.size() < target) begin
+      @(negedge ctrl_clk);
+    end
+    master.keep = 1;
+  endtask
+
+  // a plain read at the phase against core_clk farthest from the reads before, then a table access taken at
+  // the edge nearest in phase to it. both answers are then bounded on the same grid of edges, and the reads
+  // narrow the plain bound from every phase that the ratio of the clocks offers.
+  task automatic table_after_plain(bit write, int offset, bit [31:0] value, output bit [31:0] data);
+    bit [31:0] ignored;
+    longint target;
+    longint best;
+    longint distance;
+    longint apart;
+    target = -1;
+    best = 0;
+    for (longint index = ctrl_slots.size() + 1; index < ctrl_slots.size() + 6; index++) begin
+      distance = core_step_ps;
+      foreach (pair_phases[i]) begin
+        apart = phase_distance(edge_phase(index), pair_phases[i]);
+        distance = apart < distance ? apart : distance;
+      end
+      if (target < 0 || distance > best) begin
+        target = index;
+        best = distance;
+      end
+    end
+    request_at_edge(target);
+    lane_read(1, EAXC_ID, ignored);
+    if (issue_edge != target) begin
+      fail($sformatf("plain read taken at ctrl_clk edge %0d, planned at %0d", issue_edge, target));
+    end
+    plain_bound = answer_latest() < plain_bound ? answer_latest() : plain_bound;
+    pair_phases.push_back(edge_phase(issue_edge));
+
+    target = -1;
+    for (longint index = ctrl_slots.size() + 1; index < ctrl_slots.size() + 6; index++) begin
+      distance = phase_distance(edge_phase(index), pair_phases[$]);
+      if (target < 0 || distance < best) begin
+        target = index;
+        best = distance;
+      end
+    end
+    request_at_edge(target);
+    if (write) begin
+      lane_write(1, offset, value);
+    end else begin
+      lane_read(1, offset, data);
+    end
+    if (issue_edge != target) begin
+      fail($sformatf("table access to offset %h taken at ctrl_clk edge %0d, planned at %0d", offset, issue_edge, target));
+    end
+    table_bound = answer_earliest() > table_bound ? answer_earliest() : table_bound;
+    pair_gap = best > pair_gap ? best : pair_gap;
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] data;
@@ -2215,8 +2301,7 @@ module fhl_tb;
     section_t entry;
     section_t version_a;
     section_t version_b;
-    longint plain_answer;
-    longint table_answer;
+    bit [15:0] phases;
     longint last_ack;
     int start_prb;
     int held_lanes[$];
@@ -2289,24 +2374,21 @@ module fhl_tb;
     // table accesses while lane 1's walk is held by mac_tx, lanes 6 and 7 held alike without them
     foreach (held_lanes[i]) begin
       tx_hold_start[held_lanes[i]] = strobe_early(5) - 40;
-      tx_hold_end[held_lanes[i]] = strobe_late(5) + 900;
+      tx_hold_end[held_lanes[i]] = strobe_late(5) + 1000;
     end
     dl[1].table_alternative[7] = 64'(version_b);
     dl[1].has_alternative[7] = 1;
     wait_until(strobe_late(5) + 60);
-    plain_answer = NEVER;
-    table_answer = 0;
-    for (int round = 0; round < 4; round++) begin
-      lane_read(1, EAXC_ID, data);
-      plain_answer = answer_latest() < plain_answer ? answer_latest() : plain_answer;
+    plain_bound = NEVER;
+    table_bound = 0;
+    pair_gap = 0;
+    pair_phases.delete();
+    for (int round = 0; round < 3; round++) begin
       version_b.last = version_a.last;
       lane_write(1, TABLE_BASE + 14, round % 2 == 0 ? 32'(64'(version_b)) : 32'(64'(version_a)));
-      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
-      lane_write(1, TABLE_BASE + 15, round % 2 == 0 ? 32'(64'(version_b) >> 32) : 32'(64'(version_a) >> 32));
-      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
+      table_after_plain(1, TABLE_BASE + 15, round % 2 == 0 ? 32'(64'(version_b) >> 32) : 32'(64'(version_a) >> 32), data);
       dl[1].table_words[7] = 64'(version_a);
-      lane_read(1, TABLE_BASE + 2 * (round + 2), data);
-      table_answer = answer_earliest() > table_answer ? answer_earliest() : table_answer;
+      table_after_plain(0, TABLE_BASE + 2 * (round + 2), 0, data);
       if (data != 32'(64'(entries[round + 2]))) begin
         fail($sformatf("lane 1 table entry %0d read during the walk gave %h", round + 2, data));
       end
@@ -2316,12 +2398,16 @@ module fhl_tb;
       fail("table accesses did not finish while mac_tx_ready was held low");
     end
     // a table access adds at most two core cycles to the hub's answer (Interfaces of the lane array, Section table)
-    if (table_answer > plain_answer + 2) begin
+    if (table_bound > plain_bound + 2) begin
       fail($sformatf("table access answered at least %0d cycles after the port took it during the walk, a plain register access within %0d",
-                     table_answer, plain_answer));
+                     table_bound, plain_bound));
     end
-    note($sformatf("during the held walk: register access answered within %0d cycles, table access after at least %0d cycles",
-                   plain_answer, table_answer));
+    phases = 0;
+    foreach (pair_phases[i]) begin
+      phases[pair_phases[i] * 16 / core_step_ps] = 1'b1;
+    end
+    note($sformatf("during the held walk: register access answered within %0d cycles, table access after at least %0d cycles, %0d pairs at %0d of 16 phases of core_clk, each at most %0d ps apart",
+                   plain_bound, table_bound, pair_phases.size(), $countones(phases), pair_gap));
     dl[1].table_words[7] = 64'(version_b);
     dl[1].table_alternative[7] = 64'(version_a);
     wait_until(strobe_late(16) + 100);
@@ -3012,6 +3098,11 @@ module fhl_tb;
     start_traffic(2, 240);
     end_phase("after the second rst_n", 1, 4000);
     reset_with_skid();
+
+    // rst_n at each sixteenth of the ctrl_clk period, up to eight edges into a register access
+    for (int trial = 0; trial < 16; trial++) begin
+      sweep_trial(0, trial, ctrl_period * ((trial % 8) + (trial + 0.5) / 16.0));
+    end
   endtask
 
   // rst_n while mac_rx_ready is low, with a beat waiting in the parser's skid entry. every lane gets frames of
@@ -3164,8 +3255,9 @@ module fhl_tb;
     end_phase("ctrl_rst_n", 3, 5000);
   endtask
 
-  // one reset kind at one offset into a register access: 0 rst_n, 1 ctrl_rst_n, 2 both
-  task automatic sweep_trial(int kind, int offset);
+  // one reset kind at one offset into a register access: 0 rst_n, 1 ctrl_rst_n, 2 both. the reset falls offset
+  // core cycles after the request rises, or delay_ns after the ctrl_clk edge that follows it when that is given.
+  task automatic sweep_trial(int kind, int offset, real delay_ns = -1.0);
     bit write;
     bit top;
     bit acked;
@@ -3201,8 +3293,13 @@ module fhl_tb;
     while (reg_bus.req !== 1'b1) begin
       @(negedge core_clk);
     end
-    wait_cycles(offset);
-    #0.25;
+    if (delay_ns < 0.0) begin
+      wait_cycles(offset);
+      #0.25;
+    end else begin
+      @(posedge ctrl_clk);
+      #(delay_ns);
+    end
     pulse_reset(kind != 1, kind != 0, 16.0);
     wait_background();
     if (kind != 0) begin
@@ -3531,6 +3628,61 @@ module fhl_tb;
     expect_lost($sformatf("clearing write %0d cycles before a lost strobe", lead), lead >= 0 ? 1 : 0);
   endtask
 
+  // LANE_CTRL bit 2 set or cleared by a write whose hub_req falls lead cycles before strobe 1 is on sym_strobe,
+  // with mac_tx free, so that every walk ends before the next strobe. a write with hub_req in cycle h applies to
+  // the strobes on sym_strobe from h + 1 on, so at lead 1 strobe 1 follows the new value and at lead 0 the old.
+  task automatic ctrl_against_strobe(bit enable, int lead);
+    int period;
+    longint start;
+    longint slot;
+    string action;
+    string seen;
+    string wanted;
+    action = enable ? "set" : "cleared";
+    set_lane_ctrl(0, enable ? 4'h0 : 4'h4);
+    start = slot_after(cycle + 80);
+    period = WALK_PERIOD - 1;
+    do begin
+      period++;
+      slot = start + HUB_DELAY + 1 + STATION_STAGES + period - lead - LANE_REQ;
+    end while (slot_after(slot) != slot);
+    cplane_captured.delete();
+    cplane_capture = 1;
+    restart_timer(period, start);
+    tx_hold_end[0] = cycle;
+    dl[0].take_strobe(0);
+    dl[0].walk_ended();
+    if (lead > 0) begin
+      dl[0].cplane_enable = enable;
+      dl[0].take_strobe(1);
+    end else begin
+      dl[0].take_strobe(1);
+      dl[0].cplane_enable = enable;
+    end
+    dl[0].walk_ended();
+    dl[0].take_strobe(2);
+    dl[0].walk_ended();
+    slot = strobe_taken(1) - 1 - lead - LANE_REQ;
+    write_in_slot(slot, lane_address(0, LANE_CTRL), enable ? 4'h4 : 4'h0);
+    lane_ctrl[0] = enable ? 4'h4 : 4'h0;
+    halt_timer(2);
+    wait_until(strobe_taken(2) + 150);
+    cplane_capture = 0;
+    if (!captured_as(dl[0])) begin
+      seen = "";
+      wanted = "";
+      foreach (cplane_captured[i]) begin
+        seen = $sformatf("%s %0d", seen, cplane_captured[i].bytes.size() > 25 ? int'(cplane_captured[i].bytes[25][5:0]) : -1);
+      end
+      foreach (dl[0].cplane[i]) begin
+        wanted = $sformatf("%s %0d", wanted, dl[0].cplane[i].symbol_index);
+      end
+      fail($sformatf("LANE_CTRL bit 2 %s by a write with hub_req %s strobe 1 is on sym_strobe: C-plane messages for symbols%s, expected%s",
+                     action, lead > 0 ? "a cycle before" : "in the cycle", seen, wanted));
+    end
+    dl[0].cplane.delete();
+  endtask
+
   function automatic bit captured_as(downlink_model model);
     if (model.cplane.size() != cplane_captured.size()) begin
       return 0;
@@ -3751,6 +3903,11 @@ module fhl_tb;
     for (int lead = -1; lead <= 1; lead++) begin
       clear_against_event(lead);
     end
+    for (int lead = 0; lead <= 1; lead++) begin
+      ctrl_against_strobe(1, lead);
+      ctrl_against_strobe(0, lead);
+    end
+    set_lane_ctrl(0, 4'h4);
     walk_begin_sweep();
 
     lane_read(0, DL_CPLANE, data);
@@ -3790,6 +3947,13 @@ module fhl_tb;
                    master.longest, cap_checked));
     note($sformatf("requests taken at %0d of 16 phases of core_clk, resets at %0d of 16 phases of ctrl_clk",
                    $countones(issue_phases), $countones(reset_phases)));
+    // a drifting ctrl_clk is there to meet every phase
+    if (ctrl_drift && issue_phases != '1) begin
+      fail($sformatf("with +ctrl_ps the register port took requests at only %0d of 16 phases of core_clk", $countones(issue_phases)));
+    end
+    if (ctrl_drift && reset_tests && reset_phases != '1) begin
+      fail($sformatf("with +ctrl_ps the resets fell at only %0d of 16 phases of ctrl_clk", $countones(reset_phases)));
+    end
     note($sformatf("%0d cycles without a beat inside U-plane messages after an accepted beat", uplane_gaps));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
@@ -3903,6 +4067,11 @@ module fhl_tb;
     end
     if (!known) begin
       names.delete();
+    end
+    foreach (names[i]) begin
+      if (names[i].substr(0, 5) == "reset_") begin
+        reset_tests = 1;
+      end
     end
     model_selfcheck();
     power_up();
