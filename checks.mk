@@ -52,10 +52,27 @@ xprop-check: $(CELL_MODELS)
 	  exit $$status
 
 # the bench on copies of the RTL with one fault each, at both core periods and with a drifting ctrl_clk: every
-# fault must fail with the first error that its patch expects, and the unfaulted copy pass; BENCH_FAULTS names
-# other patches
-.PHONY: bench-faults
+# fault must fail with the errors that its patch expects, and the unfaulted copy pass; BENCH_FAULTS names
+# other patches. the runs go THREADS at a time, on one thread each.
+.PHONY: bench-faults bench-faults-bad
 BENCH_FAULTS ?=
+BENCH_FAULTS_BAD := $(wildcard tests/cases/bench_faults/bad/*.patch)
+
+# one run at a time, since each run of the simulator takes several cores whatever its thread count
+bench_faults = JOBS=1 SIM_COMMAND="$(call sim_run,files.f,fhl_tb,$(CHECK_SEED))" scripts/bench_faults.sh
+
 bench-faults:
-	@SIM_COMMAND="$(call sim_run,files.f,fhl_tb,$(CHECK_SEED))" scripts/bench_faults.sh $(CHECKS_BUILD)/bench_faults \
-	  $(BENCH_FAULTS)
+	@$(bench_faults) $(CHECKS_BUILD)/bench_faults $(BENCH_FAULTS)
+
+# the check itself on patches that it must refuse: it must fail, with every run of every bad patch WRONG
+bench-faults-bad:
+	@out=$(CHECKS_BUILD)/bench_faults_bad; rm -f $$out/verdicts; status=0; \
+	  $(bench_faults) $$out $(BENCH_FAULTS_BAD) || status=$$?; \
+	  test $$status -ne 0 || { echo "bench-faults-bad: the check passed bad patches"; exit 1; }; \
+	  test -n "$(BENCH_FAULTS_BAD)" || { echo "bench-faults-bad: no bad patches"; exit 1; }; \
+	  for patch in $(BENCH_FAULTS_BAD); do \
+	    name=$$(basename $$patch .patch); \
+	    awk -F '\t' -v name=$$name '$$1 == name { runs++; if ($$3 != "WRONG") kept++ } END { exit !(runs > 0 && kept == 0) }' \
+	      $$out/verdicts 2> /dev/null || { echo "bench-faults-bad: $$name was not reported WRONG in every run"; exit 1; }; \
+	  done; \
+	  echo "bench-faults-bad: the check failed, with every run of $(words $(BENCH_FAULTS_BAD)) bad patches reported WRONG"

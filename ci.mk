@@ -1,6 +1,6 @@
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lane-function top-function lane-bench-1200 top-bench-1200 bench-faults lane-place lane-equiv lane-early lane-floorplan top-synth top-early
+CI_STEPS := lane-function top-function lane-bench-1200 top-bench-1200 bench-faults bench-faults-bad lane-place lane-equiv lane-early lane-floorplan top-synth top-early
 
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
@@ -58,9 +58,12 @@ ci-lane-bench-1200:
 ci-top-bench-1200:
 	$(call ci_step,top-bench-1200,$(call signoff_step,signoff/$(TOP)_1200.toml --only $(CI_GRADE_CHECKS),top-bench-1200))
 
-# the C-plane strobe test's faults at both core periods
+# the bench's faults at both core periods, and the fault check failing on bad patches
 ci-bench-faults:
 	$(call ci_step,bench-faults,$(MAKE) --no-print-directory bench-faults)
+
+ci-bench-faults-bad: ci-bench-faults
+	$(call ci_step,bench-faults-bad,$(MAKE) --no-print-directory bench-faults-bad)
 
 # lane through global placement
 ci-lane-place:

@@ -9,9 +9,9 @@ came from a review of the clock changes of release 1.1, worked on trial
 layouts of the top before run top-r10. R28 to R36 came from a review of the
 specification change and the ECO plan of release 1.2, worked on the patched
 RTL and on a trial of the lane's change. R37 to R39 came from a review of
-the 1,200 MHz grade's plan, and R40 to R44 from a review of the testbench
+the 1,200 MHz grade's plan, R40 to R44 from a review of the testbench
 change that followed, worked by hand at both core periods and on trial
-builds of the bench. The fixes
+builds of the bench, and R45 to R49 from a second review of the answers. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
 selects them (``+test=NAME``). All twelve runs pass on the RTL of run
@@ -453,10 +453,12 @@ lane-r7 and top-r10.
        1.0 ns a table answer three cycles late passed, and four plain samples
        could alias the bound to 18 cycles at 0.833 ns.
      - medium
-     - Each table access of ``registers`` now follows a plain read at the
-       same phase, so the bound cannot alias. The port's resolution stays:
-       a table answer 4 cycles late fails at 1.0 ns, 3 at 0.833 ns, and the
-       record says so.
+     - Each table access of ``registers`` follows a plain read, and the
+       plain reads spread over the phases, eight pairs in four rounds of the
+       held walk, which kept the bound from aliasing in the runs tried. The
+       port's resolution is a limit of the array's ports: a table answer up
+       to 3 cycles late passes at 1.0 ns and up to 2 at 0.833 ns. It is
+       listed, not fixed.
      - ``registers`` (run 3); ``table_late`` in ``make bench-faults``.
    * - R41
      - A lane that applied a new ``LANE_CTRL`` to strobes one cycle late
@@ -481,18 +483,65 @@ lane-r7 and top-r10.
        test, and lacked the boundary faults that the exact slots exist for
        (a clear one cycle early or late, ``LANE_CTRL`` late).
      - low
-     - Each fault patch names its expected first error (and test), and a
-       copy counts as caught only with that error. Clears one cycle early
-       and late and ``LANE_CTRL`` a cycle late or early were added, and the
-       table answer 4 cycles late.
+     - Each fault patch lists the errors it must cause, in order, and errors
+       that must not appear. Clears one cycle early and late, ``LANE_CTRL``
+       a cycle late or early and table answers 4 cycles late were added.
+       ``clear_wins`` and ``clear_late`` still give the same errors.
      - ``make bench-faults``, also in CI.
    * - R44
      - The phase coverage of the drift runs was printed but not checked, and
        run 12 met only 2 of 16 reset phases at 1.0 ns.
      - low
      - A run given ``+ctrl_ps`` fails below 16 of 16 request phases, and
-       below 16 of 16 reset phases where it runs a reset test.
-       ``reset_core`` ends with 16 core resets during accesses, one at each
-       sixteenth of the ``ctrl_clk`` period.
+       below 16 of 16 phases of resets that fell while an access was open,
+       where it runs a reset test. ``reset_core`` ends with 16 ``rst_n``
+       pulses (R45).
      - Runs 11 and 12; ``reset_ctrl`` alone at 4.016 ns met 10 of 16 reset
        phases and failed the check.
+   * - R45
+     - The 16 resets at the end of ``reset_core`` were not all during
+       accesses: at 1.0 ns six fell after ``reg_ack``, and the reset-phase
+       check counted them, so it read 16 of 16 where 10 phases had an access
+       open.
+     - medium
+     - The 16 pulses fall inside lane writes, capped below the write's
+       measured length, and a trial fails if its reset falls after
+       ``reg_ack``. A reset phase counts only while an access is open, and
+       the run fails unless some writes are acknowledged inside the four-edge
+       window and some after it (3 of 16 inside at both periods).
+     - ``reset_core`` (runs 9 and 12); runs 11 and 12 meet 16 of 16 reset
+       phases at both periods.
+   * - R46
+     - A fault counted as caught when its first error matched, and a lane
+       that delayed every command by a cycle gave the same first error as a
+       late clear, so it passed as that fault.
+     - medium
+     - Patches list several expected errors in order and rejected ones,
+       with the observed symbol lists and values. A lane with every command
+       a cycle late was added (``lane_cmd_late``), and the same fault given
+       ``clear_late``'s lines is now reported wrong.
+     - ``make bench-faults``.
+   * - R47
+     - ``registers`` made three rounds of table accesses during the held
+       walk where it had made four.
+     - low
+     - The timer runs 700 cycles a symbol in that part and the hold lasts
+       1,250 cycles after strobe 5, which fits four rounds again.
+     - ``registers`` (run 3).
+   * - R48
+     - The record said the paired reads met every phase that the clocks
+       offer, against its own table (6 of 16 at 0.833 ns), and counted the
+       table bound as fixed.
+     - low
+     - The record is corrected. The bound's resolution is a limit of what
+       the array's ports show, since the bench may not reach inside a lane.
+     - ``runs/bench-periods.rst``.
+   * - R49
+     - The fault check ran one seed, and its failure on bad patches was
+       shown only by hand.
+     - low
+     - The C-plane faults run with seeds 8 and 12, and ``make
+       bench-faults-bad`` passes only when the check reports every run of
+       three bad patches wrong (one that changes a comment, two real faults
+       with wrong lines).
+     - ``make bench-faults-bad`` in CI.

@@ -310,6 +310,7 @@ module fhl_tb;
   bit            req_at_edge = 0;
   bit [15:0]     issue_phases = 0;
   bit [15:0]     reset_phases = 0;
+  bit            reset_in_access = 0;
   bit            reset_tests = 0;
   longint        timer_issue = -1;
   bit            cplane_capture = 0;
@@ -1752,7 +1753,11 @@ module fhl_tb;
   // assert one or both resets for length_ns, from a time off every clock edge
   task automatic pulse_reset(bit core, bit control, real length_ns);
     clear_of_edges(length_ns);
-    reset_phases[(now_ps() - ctrl_edge_ps[$]) * 16 / (ctrl_edge_ps[$] - ctrl_edge_ps[$ - 1])] = 1'b1;
+    // reg_ack is a pulse, so an access counts as open only until its acknowledge rises
+    reset_in_access = master.open && !master.answered && reg_bus.ack !== 1'b1;
+    if (reset_in_access) begin
+      reset_phases[(now_ps() - ctrl_edge_ps[$]) * 16 / (ctrl_edge_ps[$] - ctrl_edge_ps[$ - 1])] = 1'b1;
+    end
     if (core) begin
       core_reset_edge = reg_bus.edges;
       rst_n = 1'b0;
@@ -2369,12 +2374,12 @@ module fhl_tb;
       enable_lane(lane, 0);
     end
     record_cplane = 1;
-    start_timer(600, 0);
+    start_timer(700, 0);
 
     // table accesses while lane 1's walk is held by mac_tx, lanes 6 and 7 held alike without them
     foreach (held_lanes[i]) begin
       tx_hold_start[held_lanes[i]] = strobe_early(5) - 40;
-      tx_hold_end[held_lanes[i]] = strobe_late(5) + 1000;
+      tx_hold_end[held_lanes[i]] = strobe_late(5) + 1250;
     end
     dl[1].table_alternative[7] = 64'(version_b);
     dl[1].has_alternative[7] = 1;
@@ -2383,7 +2388,7 @@ module fhl_tb;
     table_bound = 0;
     pair_gap = 0;
     pair_phases.delete();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       version_b.last = version_a.last;
       lane_write(1, TABLE_BASE + 14, round % 2 == 0 ? 32'(64'(version_b)) : 32'(64'(version_a)));
       table_after_plain(1, TABLE_BASE + 15, round % 2 == 0 ? 32'(64'(version_b) >> 32) : 32'(64'(version_a) >> 32), data);
@@ -2414,7 +2419,7 @@ module fhl_tb;
     stop_timer();
     drain_readouts(3000);
     finish_phase("timer", 0);
-    check_strobe_spacing(600);
+    check_strobe_spacing(700);
     compare_cplane_starts(7, 6, "held walk");
 
     // stopped timer gives no strobes, a restart counts from symbol 0 again
@@ -3006,6 +3011,9 @@ module fhl_tb;
 
   task automatic test_reset_core();
     longint reset_at;
+    longint edges;
+    int window_before;
+    int window_acks;
     bit [31:0] data;
     bit [31:0] value;
     bit acked;
@@ -3099,9 +3107,25 @@ module fhl_tb;
     end_phase("after the second rst_n", 1, 4000);
     reset_with_skid();
 
-    // rst_n at each sixteenth of the ctrl_clk period, up to eight edges into a register access
+    // rst_n at each sixteenth of the ctrl_clk period into lane writes, always before reg_ack rises
+    // the last edge before reg_ack is left out, since the answer can come an edge earlier at another phase
+    lane_write(3, ETH_DST_LO, 32'h1);
+    edges = master.ack_edge - issue_edge;
+    note($sformatf("a lane register write is acknowledged %0d ctrl_clk edges after the edge that takes it", edges));
+    if (edges < 2) begin
+      fail($sformatf("a lane register write acknowledged %0d ctrl_clk edges after the edge that takes it", edges));
+      edges = 2;
+    end
+    window_before = acks_after_core_reset;
     for (int trial = 0; trial < 16; trial++) begin
-      sweep_trial(0, trial, ctrl_period * ((trial % 8) + (trial + 0.5) / 16.0));
+      sweep_trial(0, trial, ctrl_period * ((trial % (edges - 1)) + (trial + 0.5) / 16.0));
+    end
+    // both sides of the four-edge rule must be met
+    window_acks = acks_after_core_reset - window_before;
+    note($sformatf("%0d of 16 writes acknowledged in the four ctrl_clk edges after rst_n fell", window_acks));
+    if (window_acks == 0 || window_acks == 16) begin
+      fail($sformatf("%0d of 16 writes across rst_n were acknowledged in the four edges after it, so one side of the rule went untried",
+                     window_acks));
     end
   endtask
 
@@ -3256,7 +3280,8 @@ module fhl_tb;
   endtask
 
   // one reset kind at one offset into a register access: 0 rst_n, 1 ctrl_rst_n, 2 both. the reset falls offset
-  // core cycles after the request rises, or delay_ns after the ctrl_clk edge that follows it when that is given.
+  // core cycles after the request rises, or delay_ns after the ctrl_clk edge that takes it when that is given.
+  // a trial placed from the edge is a lane write, and fails unless the reset falls before reg_ack rises.
   task automatic sweep_trial(int kind, int offset, real delay_ns = -1.0);
     bit write;
     bit top;
@@ -3271,8 +3296,8 @@ module fhl_tb;
     bit [31:0] stale_before;
     bit [31:0] stale_after;
     lane = offset % LANES;
-    write = offset % 2 == 0;
-    top = kind != 1 && offset % 3 == 0;
+    write = delay_ns >= 0.0 || offset % 2 == 0;
+    top = delay_ns < 0.0 && kind != 1 && offset % 3 == 0;
     address = top ? (write ? SCRATCH : TOP_ID) : lane_address(lane, write ? ETH_DST_LO : LANE_ID);
     old_value = rng.next();
     if (write) begin
@@ -3299,8 +3324,15 @@ module fhl_tb;
     end else begin
       @(posedge ctrl_clk);
       #(delay_ns);
+      if (issue_edge != ctrl_slots.size() - longint'($floor(delay_ns / ctrl_period)) - 1) begin
+        fail($sformatf("write to %h at trial %0d was not taken at the ctrl_clk edge after its request", address, offset));
+      end
     end
     pulse_reset(kind != 1, kind != 0, 16.0);
+    if (delay_ns >= 0.0 && !reset_in_access) begin
+      fail($sformatf("rst_n %0d ps after the edge that took the write to %h fell after reg_ack", longint'(delay_ns * 1000.0),
+                     address));
+    end
     wait_background();
     if (kind != 0) begin
       wait_ctrl_release();

@@ -101,6 +101,7 @@ package fhl_tb_pkg;
     virtual fhl_reg_if  bus;
     bit                 keep;
     bit                 open;
+    bit                 answered;
     longint             ack_edge;
     longint             accesses;
     longint             longest;
@@ -111,6 +112,7 @@ package fhl_tb_pkg;
       bus = port;
       keep = 0;
       open = 0;
+      answered = 0;
       accesses = 0;
       longest = 0;
       timeout = 400;
@@ -131,6 +133,7 @@ package fhl_tb_pkg;
       bus.addr = address[13:0];
       bus.wdata = data;
       open = 1;
+      answered = 0;
       waited = 0;
       forever begin
         @(negedge bus.ctrl_clk);
@@ -139,6 +142,7 @@ package fhl_tb_pkg;
         if (bus.ack === 1'b1) begin
           read_data = bus.rdata;
           acked = 1;
+          answered = 1;
           ack_edge = bus.edges - 1;
           break;
         end
