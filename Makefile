@@ -7,11 +7,14 @@ PYTHON_EXE ?= python3
 include tools/tools.mk
 
 # speed grade
-# GRADE=1200 builds with the constraints of the 1,200 MHz grade; BUILD_ROOT keeps such a build apart
-GRADE ?= 1000
+# one layout serves both grades: the default GRADE=both builds it on the constraints that contain both, the
+# 1,200 MHz period and port delays with the lane's IQ outputs on their 1.0 GHz time inside the lane;
+# GRADE=1000 or 1200 builds with one grade's own constraints, and BUILD_ROOT keeps such a build apart
+GRADE ?= both
 GRADE_VARS_1000 := CORE_PERIOD_PS=1000 MAC_DELAY_PS=400 IQ_DELAY_PS=500 CAP_DELAY_PS=550
 GRADE_VARS_1200 := CORE_PERIOD_PS=833 MAC_DELAY_PS=333 IQ_DELAY_PS=417 CAP_DELAY_PS=458
-GRADE_ENV = $(or $(GRADE_VARS_$(GRADE)),$(error GRADE must be 1000 or 1200, not $(GRADE)))
+GRADE_VARS_both := $(GRADE_VARS_1200) LANE_BUDGETS=both
+GRADE_ENV = $(or $(GRADE_VARS_$(GRADE)),$(error GRADE must be both, 1000 or 1200, not $(GRADE)))
 BUILD_ROOT ?= build
 
 LANE := fhl_lane

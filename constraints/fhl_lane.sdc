@@ -94,7 +94,27 @@ set budgets [dict create \
         hub_*  180  70
         sym_*  170  170
         cap_*  610  530}]
-foreach {group input_delay output_delay} [dict get $budgets $core_period] {
+
+# the layout serves both grades, so the flow reads LANE_BUDGETS=both at 833 ps: each group keeps the time inside
+# the lane of whichever grade leaves less, which is the 1.0 GHz grade's for the IQ outputs alone
+set budget_set $core_period
+if {[info exists ::env(LANE_BUDGETS)] && $::env(LANE_BUDGETS) eq "both"} {
+  if {$core_period != 833} {
+    error "LANE_BUDGETS=both needs CORE_PERIOD_PS 833, not $core_period"
+  }
+  set budget_set both
+  set shift [expr {1000 - 833}]
+  set envelope {}
+  foreach {group input_1000 output_1000} [dict get $budgets 1000] {group_833 input_833 output_833} [dict get $budgets 833] {
+    if {$group ne $group_833} {
+      error "the budget sets list $group and $group_833 in one place"
+    }
+    lappend envelope $group [expr {max($input_833, $input_1000 - $shift)}] \
+      [expr {max($output_833, $output_1000 - $shift)}]
+  }
+  dict set budgets both $envelope
+}
+foreach {group input_delay output_delay} [dict get $budgets $budget_set] {
   port_budget $group $input_delay $output_delay
 }
 

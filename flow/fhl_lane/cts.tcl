@@ -58,7 +58,7 @@ restitch_scan_chains $report_dir/scan_chains.txt
 {*}$::parasitics
 
 # setup in mission mode
-set setup_margin 10
+set setup_margin 25
 set hold_margin 8
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [instance_names]

@@ -60,7 +60,13 @@ foreach half {{0 2} {1 3}} gap [list $column 0] {
     lappend row [list $grid(1,$bank) R0 $x]
     set x [expr {$x + $grid_width}]
   }
+  if {$gap > 0} {
+    set column_west $x
+  }
   set x [snap_up [expr {$x + $gap}]]
+  if {$gap > 0} {
+    set column_east $x
+  }
 }
 
 # outline
@@ -121,6 +127,35 @@ foreach field $cap_ports {
   place_pin -pin_name cap_out_$field -layer M6 -location [list $die_width $y] -force_to_die_boundary
   set y [expr {$y + $cap_pitch}]
 }
+
+# capture register
+# the register of the capture bus stands in the column between the two halves of the macro row, level with its
+# pins, so that each half of the lane is crossed once on the way in and once on the way out. The wire in from
+# the west edge then gives most of the hold time that cap_in needs at FF, which delay cells would give at
+# about 2.5 times the cost in setup at SS. The region holds through timing-driven placement.
+set capture_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_cap_stage.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend capture_cells $inst
+  }
+}
+if {[llength $capture_cells] < [llength $cap_ports]} {
+  error "found [llength $capture_cells] capture registers for [llength $cap_ports] capture bits"
+}
+set region_margin 2.0
+set capture_region [odb::dbRegion_create $block capture]
+$capture_region setRegionType INCLUSIVE
+odb::dbBox_create $capture_region \
+  [expr {round(($core_margin + $column_west + $region_margin) * [$block getDbUnitsPerMicron])}] \
+  [expr {round($core_margin * [$block getDbUnitsPerMicron])}] \
+  [expr {round(($core_margin + $column_east - $region_margin) * [$block getDbUnitsPerMicron])}] \
+  [expr {round(($die_height - $core_margin) * [$block getDbUnitsPerMicron])}]
+set capture_group [odb::dbGroup_create $capture_region capture]
+foreach inst $capture_cells {
+  $capture_group addInst $inst
+}
+puts [format "floorplan: %d capture registers between x %.1f and %.1f um" [llength $capture_cells] \
+  [expr {$core_margin + $column_west + $region_margin}] [expr {$core_margin + $column_east - $region_margin}]]
 
 # clock pin at the middle of the south edge
 set m5_pitch 0.048

@@ -10,6 +10,15 @@ stitch_scan_chains $report_dir/scan_chains.txt
 
 # timing-driven placement with the chains in
 global_placement -timing_driven -density $density -skip_initial_place
+
+# the capture region is taken off before repair, which would put the bus's new buffers into it
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 estimate_parasitics -placement
 buffer_ports
 

@@ -44,7 +44,7 @@ load_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 load_constraints func
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 
 # the repair's own padding of ends that already meet the margin took 2,900 cells here for one end that missed
 repair_hold_misses 5

@@ -184,17 +184,22 @@ proc chain_head_net {port} {
 }
 
 # the input that carries a chain's last flop out to scan_out, behind the buffers that serve it alone
+# repair may drive a long tail with pairs of inverters, which keep the chain's polarity
 proc chain_tail_input {port} {
   set net [port_net $port]
-  for {set step 0} {$step < 8} {incr step} {
+  set inverters 0
+  for {set step 0} {$step < 16} {incr step} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
     }
     set inst [$driver getInst]
     set input [$inst findITerm A]
-    if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       break
+    }
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inverters
     }
     set upstream [$input getNet]
     set upstream_driver [net_driver $upstream]
@@ -203,11 +208,14 @@ proc chain_tail_input {port} {
     }
     set loads [expr {[llength [$upstream getITerms]] - 1 + [llength [$upstream getBTerms]]}]
     if {[string match SDFH* [[[$upstream_driver getInst] getMaster] getName]] || $loads > 1} {
+      if {$inverters % 2} {
+        error "scan: $port is driven through $inverters inverters from its chain"
+      }
       return $input
     }
     set net $upstream
   }
-  error "scan: $port is not driven from a scan flop through buffers"
+  error "scan: $port is not driven from a scan flop through buffers and pairs of inverters"
 }
 
 # buffers and inverters left with no load once the chains move
