@@ -1,6 +1,13 @@
 # checks across the lane and the top
 # the inputs are make variables, so a check can be pointed at any pair of final databases and lane parasitics
-LEVELS_BUILD := build/levels
+# LEVELS_GRADE=1200 times the same layouts at the 1,200 MHz grade, in a folder of its own
+LEVELS_GRADE ?= 1000
+ifeq ($(filter 1000 1200,$(LEVELS_GRADE)),)
+$(error LEVELS_GRADE must be 1000 or 1200, not $(LEVELS_GRADE))
+endif
+LEVELS_GRADE_VARS := $(GRADE_VARS_$(LEVELS_GRADE))
+LEVELS_PERIOD := $(patsubst CORE_PERIOD_PS=%,%,$(filter CORE_PERIOD_PS=%,$(LEVELS_GRADE_VARS)))
+LEVELS_BUILD := $(BUILD_ROOT)/levels$(if $(filter 1200,$(LEVELS_GRADE)),-1200)
 LEVELS_LANE_DB ?= $(LANE_BUILD)/final.odb
 LEVELS_TOP_DB ?= $(TOP_BUILD)/final.odb
 LEVELS_LANE_SPEF_ss ?= $(LANE_VIEWS)/$(LANE)_ss.spef
@@ -8,7 +15,7 @@ LEVELS_LANE_SPEF_ff ?= $(LANE_VIEWS)/$(LANE)_ff.spef
 LEVELS_LANES := $(foreach n,0 1 2 3 4 5 6 7,u_lane$(n))
 LEVELS_SESSIONS := func_ss func_ff shift_ss shift_ff
 LEVELS_NETLISTS := $(LEVELS_BUILD)/netlists
-LEVELS_ENV = BUILD_DIR=$(LEVELS_BUILD) LANE_FLOW_DIR=$(LANE_FLOW) LANE_SDC=$(LANE_SDC)
+LEVELS_ENV = BUILD_DIR=$(LEVELS_BUILD) LANE_FLOW_DIR=$(LANE_FLOW) LANE_SDC=$(LANE_SDC) $(LEVELS_GRADE_VARS)
 
 .PHONY: flat-timing budget-table top-checks
 .PRECIOUS: $(LEVELS_BUILD)/flat/%/inputs.sum $(LEVELS_BUILD)/lane/%/inputs.sum
@@ -34,6 +41,12 @@ define levels_inputs
 	done
 endef
 
+# the grade's settings as a file, rewritten only when they change, so that the sums of the timed steps follow them
+$(LEVELS_BUILD)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LEVELS_GRADE_VARS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # netlists of both final databases and the top's own parasitics
 $(LEVELS_NETLISTS)/inputs.sum: FORCE
 	$(levels_inputs)
@@ -58,11 +71,11 @@ $(LEVELS_NETLISTS)/$(TOP).v: $(LEVELS_NETLISTS)/inputs.sum
 levels_mode = $(word 1,$(subst _, ,$(1)))
 levels_corner = $(word 2,$(subst _, ,$(1)))
 
-$(LEVELS_BUILD)/flat/%/inputs.sum: $(LEVELS_NETLISTS)/$(TOP).v FORCE
+$(LEVELS_BUILD)/flat/%/inputs.sum: $(LEVELS_NETLISTS)/$(TOP).v $(LEVELS_BUILD)/grade.txt FORCE
 	$(levels_inputs)
 	$(call content_sum,$(addprefix $(LEVELS_NETLISTS)/,$(LANE).v $(TOP).v $(TOP).spef) \
 	  $(LEVELS_LANE_SPEF_$(call levels_corner,$*)) $(TOP_SDC) $(LANE_SDC) /opt/signoff/sdc.tcl tools/pnr_hooks.tcl \
-	  scripts/flat_timing.tcl)
+	  scripts/flat_timing.tcl $(LEVELS_BUILD)/grade.txt)
 
 $(LEVELS_BUILD)/flat/%/summary.txt: $(LEVELS_BUILD)/flat/%/inputs.sum
 	@rm -f $@
@@ -76,13 +89,14 @@ $(LEVELS_BUILD)/flat/%/summary.txt: $(LEVELS_BUILD)/flat/%/inputs.sum
 LEVELS_FLAT := $(foreach session,$(LEVELS_SESSIONS),$(LEVELS_BUILD)/flat/$(session)/summary.txt)
 
 flat-timing: $(LEVELS_FLAT)
-	@$(PYTHON_EXE) scripts/flat_timing.py --lanes "$(LEVELS_LANES)" --report $(LEVELS_BUILD)/flat_timing.txt $(^D)
+	@$(PYTHON_EXE) scripts/flat_timing.py --lanes "$(LEVELS_LANES)" --period $(LEVELS_PERIOD) \
+	  --report $(LEVELS_BUILD)/flat_timing.txt $(^D)
 
 # the lane alone against its own budgets, at each corner
-$(LEVELS_BUILD)/lane/%/inputs.sum: $(LEVELS_NETLISTS)/$(TOP).v FORCE
+$(LEVELS_BUILD)/lane/%/inputs.sum: $(LEVELS_NETLISTS)/$(TOP).v $(LEVELS_BUILD)/grade.txt FORCE
 	$(levels_inputs)
-	$(call content_sum,$(LEVELS_NETLISTS)/$(LANE).v $(LEVELS_LANE_SPEF_$*) $(LANE_SDC) tools/pnr_hooks.tcl \
-	  scripts/budget_table.tcl)
+	$(call content_sum,$(LEVELS_NETLISTS)/$(LANE).v $(LEVELS_LANE_SPEF_$*) $(LANE_SDC) /opt/signoff/sdc.tcl \
+	  tools/pnr_hooks.tcl scripts/budget_table.tcl $(LEVELS_BUILD)/grade.txt)
 
 $(LEVELS_BUILD)/lane/%/done: $(LEVELS_BUILD)/lane/%/inputs.sum
 	@rm -f $@
@@ -93,8 +107,8 @@ $(LEVELS_BUILD)/lane/%/done: $(LEVELS_BUILD)/lane/%/inputs.sum
 
 budget-table: $(LEVELS_BUILD)/lane/ss/done $(LEVELS_BUILD)/lane/ff/done $(LEVELS_BUILD)/flat/func_ss/summary.txt \
   $(LEVELS_BUILD)/flat/func_ff/summary.txt
-	@$(PYTHON_EXE) scripts/budget_table.py --lane-sdc $(LANE_SDC) --lanes "$(LEVELS_LANES)" \
-	  --lane-slow $(LEVELS_BUILD)/lane/ss --lane-fast $(LEVELS_BUILD)/lane/ff \
+	@$(PYTHON_EXE) scripts/budget_table.py --grade $(LEVELS_GRADE) --period $(LEVELS_PERIOD) \
+	  --lanes "$(LEVELS_LANES)" --lane-slow $(LEVELS_BUILD)/lane/ss --lane-fast $(LEVELS_BUILD)/lane/ff \
 	  --flat-slow $(LEVELS_BUILD)/flat/func_ss --flat-fast $(LEVELS_BUILD)/flat/func_ff \
 	  --output $(LEVELS_BUILD)/budget_table.rst
 
@@ -105,5 +119,11 @@ $(LEVELS_BUILD)/layout/%.tsv: $(LEVELS_NETLISTS)/inputs.sum scripts/top_checks.t
 
 top-checks: $(LEVELS_BUILD)/layout/lane.tsv $(LEVELS_BUILD)/layout/top.tsv $(LEVELS_FLAT)
 	@$(PYTHON_EXE) scripts/top_checks.py --lane-layout $(LEVELS_BUILD)/layout/lane.tsv \
-	  --top-layout $(LEVELS_BUILD)/layout/top.tsv --lanes "$(LEVELS_LANES)" --report $(LEVELS_BUILD)/top_checks.txt \
+	  --top-layout $(LEVELS_BUILD)/layout/top.tsv --lanes "$(LEVELS_LANES)" --period $(LEVELS_PERIOD) \
+	  --report $(LEVELS_BUILD)/top_checks.txt \
 	  $(dir $(LEVELS_FLAT))
+
+# the verdicts of the level checks on small made-up sessions, each built to pass or to fail
+.PHONY: level-check-cases
+level-check-cases:
+	@$(PYTHON_EXE) tests/levels/check_cases.py

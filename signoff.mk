@@ -1,11 +1,11 @@
-# full sign-off of both levels from a clean checkout
+# full sign-off of both levels at both grades from a clean checkout
 # the lane runs whole first, since the top's levels check reads the lane's own run
 # the releases rebuild from their tags (README, Releases)
 .PHONY: signoff signoff-lane signoff-top signoff-lane-1200 signoff-top-1200 project-checks
 
 SIGNOFF_FULL = $(SIGNOFF) run -j $(THREADS)
 
-signoff: signoff-lane signoff-top project-checks
+signoff: signoff-lane signoff-top signoff-lane-1200 signoff-top-1200 project-checks
 
 signoff-lane: finish-lane views-lane
 	$(SIGNOFF_FULL) signoff/$(LANE).toml
@@ -21,5 +21,12 @@ signoff-top-1200: signoff-lane-1200 finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP)_1200.toml
 
 # the project's own checks, each failing on a miss that signoff/pending does not list
+# the checks across both levels run once at each grade; every check runs, and the target fails if any failed
 project-checks: finish-lane views-lane finish-top views-top
-	$(MAKE) --no-print-directory -k check-floorplan-lane scan-check-lane scan-check-top xprop-check flat-timing budget-table top-checks
+	@failed=0; \
+	  $(MAKE) --no-print-directory -k check-floorplan-lane scan-check-lane scan-check-top xprop-check || failed=1; \
+	  for grade in 1000 1200; do \
+	    echo "levels: grade $$grade"; \
+	    $(MAKE) --no-print-directory -k LEVELS_GRADE=$$grade flat-timing budget-table top-checks || failed=1; \
+	  done; \
+	  exit $$failed

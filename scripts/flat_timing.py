@@ -5,7 +5,7 @@ import pathlib
 import re
 import sys
 
-SUMMARY_KEYS = ("mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns")
+SUMMARY_KEYS = ("mode", "corner", "period", "setup_wns", "setup_tns", "hold_wns", "hold_tns")
 
 
 class Miss(Exception):
@@ -69,10 +69,13 @@ def describe(path):
     return f"{slack:8.1f}  {start} -> {end}  ({' > '.join(levels)})"
 
 
-def session_report(session, lanes, out):
+def session_report(session, lanes, period, out):
     summary = read_summary(session)
     misses = []
     label = f"{summary['mode']} {summary['corner']}"
+    # a session read with another grade's settings times the layouts against the wrong period and port delays
+    if summary["mode"] == "func" and abs(summary["period"] - period) > 0.5:
+        misses.append(f"{label}: core_clk timed at {summary['period']:g} ps, not the grade's {period:g} ps")
     for side in ("setup", "hold"):
         if summary[f"{side}_wns"] < 0:
             misses.append(f"{label}: {side} WNS {summary[side + '_wns']:.1f} ps, TNS {summary[side + '_tns']:.1f} ps")
@@ -84,8 +87,9 @@ def session_report(session, lanes, out):
     if text:
         misses.append(f"{label}: unconstrained endpoints\n{text}")
 
-    print(f"\n{label}: setup WNS {summary['setup_wns']:.1f} ps (TNS {summary['setup_tns']:.1f}), "
-          f"hold WNS {summary['hold_wns']:.1f} ps (TNS {summary['hold_tns']:.1f})", file=out)
+    print(f"\n{label}: period {summary['period']:g} ps, setup WNS {summary['setup_wns']:.1f} ps "
+          f"(TNS {summary['setup_tns']:.1f}), hold WNS {summary['hold_wns']:.1f} ps (TNS {summary['hold_tns']:.1f})",
+          file=out)
     for side, delay in (("setup", "max"), ("hold", "min")):
         print(f"  worst {side} path of each group", file=out)
         worst = read_paths(session / f"worst.{delay}.json")
@@ -106,6 +110,7 @@ def session_report(session, lanes, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", required=True, help="lane instances, space separated")
+    parser.add_argument("--period", required=True, type=float, help="core_clk period of the grade in ps")
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("sessions", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
@@ -116,20 +121,21 @@ def main():
     with args.report.open("w") as out:
         for session in args.sessions:
             try:
-                summary, found = session_report(session, lanes, out)
+                summary, found = session_report(session, lanes, args.period, out)
             except Miss as fault:
                 misses.append(str(fault))
                 continue
             rows.append(summary)
             misses.extend(found)
-        print("\nmode   corner  setup WNS  setup TNS   hold WNS   hold TNS", file=out)
+        print("\nmode   corner  period  setup WNS  setup TNS   hold WNS   hold TNS", file=out)
         for row in rows:
-            print(f"{row['mode']:6s} {row['corner']:6s} {row['setup_wns']:10.1f} {row['setup_tns']:10.1f} "
-                  f"{row['hold_wns']:10.1f} {row['hold_tns']:10.1f}", file=out)
+            print(f"{row['mode']:6s} {row['corner']:6s} {row['period']:7g} {row['setup_wns']:10.1f} "
+                  f"{row['setup_tns']:10.1f} {row['hold_wns']:10.1f} {row['hold_tns']:10.1f}", file=out)
         for miss in misses:
             print(f"FAIL  {miss}", file=out)
         verdict = "FAIL" if misses else "PASS"
-        print(f"flat timing: {verdict}, {len(rows)} of {len(args.sessions)} sessions read", file=out)
+        print(f"flat timing: {verdict} at core_clk {args.period:g} ps, {len(rows)} of {len(args.sessions)} sessions "
+              f"read", file=out)
     print(args.report.read_text().strip())
     return 1 if misses else 0
 

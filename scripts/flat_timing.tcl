@@ -134,10 +134,18 @@ read_spef $::env(FLAT_TOP_SPEF)
 check_setup -verbose > $out_dir/check_setup.txt
 check_setup -verbose -unconstrained_endpoints > $out_dir/unconstrained.txt
 
+# core clock of the mode, whose period shows the grade that the constraints were read at
+set clock [get_property [get_ports core_clk] clocks]
+if {[llength $clock] != 1} {
+  error "flat timing: core_clk carries [llength $clock] clocks"
+}
+set clock_name [get_name $clock]
+
 # worst slack and the worst paths
 set stream [open $out_dir/summary.txt w]
 puts $stream "mode $mode"
 puts $stream "corner $corner"
+puts $stream "period [get_property $clock period]"
 puts $stream "setup_wns [worst_slack -max]"
 puts $stream "setup_tns [total_negative_slack -max]"
 puts $stream "hold_wns [worst_slack -min]"
@@ -176,11 +184,6 @@ foreach lane $lanes {
 }
 
 # clock arrival at the registers on each side of every budgeted lane pin, midway between early and late
-set clock [get_property [get_ports core_clk] clocks]
-if {[llength $clock] != 1} {
-  error "flat timing: core_clk carries [llength $clock] clocks"
-}
-set clock_name [get_name $clock]
 set stream [open $out_dir/port_registers.tsv w]
 puts $stream "clock\t$clock_name"
 puts $stream "period\t[get_property $clock period]"

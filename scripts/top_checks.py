@@ -88,7 +88,7 @@ def lane_row(rows, path, lanes, checks):
                      (f", such as {' '.join(row[5:])}" if count else ""))
 
 
-def port_registers(session, lanes, checks):
+def port_registers(session, lanes, core_period, checks):
     path = session / "port_registers.tsv"
     rows = read_rows(path, checks)
     header = {row[0]: row[1] for row in rows if len(row) == 2}
@@ -99,6 +99,8 @@ def port_registers(session, lanes, checks):
     period, mean = float(header["period"]), float(header["mean"])
     bar = max(ARRIVAL_SHARE * period, ARRIVAL_LEAST_PS)
     label = session.name.replace("_", " ")
+    if header["clock"] == "core_clk" and abs(period - core_period) > 0.5:
+        checks.check(False, f"{label}: core_clk timed at {period:g} ps, not the grade's {core_period:g} ps")
     checks.note(f"{label}: {header['clock']} mean arrival {mean:.1f} ps over all registers, limit {bar:.1f} ps")
 
     found = collections.defaultdict(list)
@@ -128,6 +130,7 @@ def main():
     parser.add_argument("--lane-layout", required=True, type=pathlib.Path)
     parser.add_argument("--top-layout", required=True, type=pathlib.Path)
     parser.add_argument("--lanes", required=True, help="lane instances, space separated")
+    parser.add_argument("--period", required=True, type=float, help="core_clk period of the grade in ps")
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("sessions", nargs="+", type=pathlib.Path, help="flat timing sessions")
     args = parser.parse_args()
@@ -142,9 +145,10 @@ def main():
     name_clashes(lane_rows, args.lane_layout, checks)
     name_clashes(top_rows, args.top_layout, checks)
     for session in args.sessions:
-        port_registers(session, lanes, checks)
+        port_registers(session, lanes, args.period, checks)
 
-    checks.lines.append(f"top checks: {'FAIL' if checks.failures else 'PASS'}, {checks.failures} failed")
+    checks.lines.append(f"top checks: {'FAIL' if checks.failures else 'PASS'} at core_clk {args.period:g} ps, "
+                        f"{checks.failures} failed")
     args.report.write_text("\n".join(checks.lines) + "\n")
     print("\n".join(checks.lines))
     return 1 if checks.failures else 0
