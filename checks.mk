@@ -3,7 +3,7 @@ include tools/sim.mk
 CHECKS_BUILD := build/checks
 CHECK_SEED ?= 1
 
-.PHONY: scan-check-lane scan-check-top xprop-check
+.PHONY: scan-check-lane scan-check-top xprop-check xprop-check-bad
 
 # cell models
 # the kit's Verilog models are RVT only, so each flavor that the netlists use gets a renamed copy
@@ -36,8 +36,14 @@ scan-check-top: $(CELL_MODELS)
 	  SCAN_LANE_NETLIST=$(LANE_NETLIST) SCAN_LANE_CHAINS=$(LANE_CHAINS) \
 	  SCAN_HARNESS=tests/scan/top_dut.sv scripts/scan_shift.sh
 
-# four-state runs from reset, of the array's RTL and of the lane's final netlist
+# four-state runs from reset, of the array's RTL, of the lane's final netlist and of the top's final netlist with the
+# lane's in all eight places, each with scan_in unknown throughout mission mode
 XPROP_RTL ?= $(TOP_RTL)
+XPROP_SCAN_EN_PULSE := tests/xprop/scan_en_pulse.f
+
+# $(1) output folder, $(2) bench, $(3) netlists
+xprop_gate = XPROP_OUT=$(CHECKS_BUILD)/$(1) XPROP_BENCH=tests/xprop/$(2).sv XPROP_DESIGN="$(CELL_MODELS) $(SRAM_MODELS)" \
+  XPROP_NETLISTS="$(3)" SIM_COMMAND="$(call sim_gate_run,$(CHECKS_BUILD)/$(1)/files.f,$(2),$(CHECK_SEED))"
 
 xprop-check: $(CELL_MODELS)
 	@status=0; \
@@ -45,11 +51,22 @@ xprop-check: $(CELL_MODELS)
 	  XPROP_DESIGN="$(XPROP_RTL) $(SRAM_MODELS) tb/models/icg_model.v" \
 	  SIM_COMMAND="$(call sim_run,$(CHECKS_BUILD)/xprop_rtl/files.f,top_xprop_tb,$(CHECK_SEED))" \
 	  scripts/xprop.sh || status=1; \
-	  XPROP_OUT=$(CHECKS_BUILD)/xprop_lane XPROP_BENCH=tests/xprop/lane_xprop_tb.sv \
-	  XPROP_DESIGN="$(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST)" \
-	  SIM_COMMAND="$(call sim_gate_run,$(CHECKS_BUILD)/xprop_lane/files.f,lane_xprop_tb,$(CHECK_SEED))" \
-	  scripts/xprop.sh || status=1; \
+	  $(call xprop_gate,xprop_lane,lane_xprop_tb,$(LANE_NETLIST)) scripts/xprop.sh || status=1; \
+	  $(call xprop_gate,xprop_top,top_xprop_tb,$(TOP_NETLIST) $(LANE_NETLIST)) scripts/xprop.sh || status=1; \
 	  exit $$status
+
+# the top's netlist run with scan_en high over one edge: scan_in's unknown then reaches the chains' first registers,
+# and the check must fail on them
+xprop-check-bad: $(CELL_MODELS)
+	@out=$(CHECKS_BUILD)/xprop_top_bad; rm -f $$out/xprop.log; status=0; \
+	  $(call xprop_gate,xprop_top_bad,top_xprop_tb,$(TOP_NETLIST) $(LANE_NETLIST)) XPROP_OPTIONS=$(XPROP_SCAN_EN_PULSE) \
+	  scripts/xprop.sh || status=$$?; \
+	  test $$status -ne 0 || { echo "xprop-check-bad: the check passed with scan_en high"; exit 1; }; \
+	  fail=$$(grep -m 1 -o 'xprop: FAIL, [1-9][0-9]* unknown.*' $$out/xprop.log); \
+	  test -n "$$fail" || { echo "xprop-check-bad: the check failed without reporting unknowns"; exit 1; }; \
+	  registers=$$(sed -n 's/^xprop: [0-9]* of the samples are of registers known in [a-z_]*, \([0-9]*\) unknown$$/\1/p' $$out/xprop.log); \
+	  test "$${registers:-0}" -gt 0 || { echo "xprop-check-bad: no register sample became unknown"; exit 1; }; \
+	  echo "xprop-check-bad: the check failed as expected, $$registers register samples unknown ($${fail#xprop: })"
 
 # the bench on copies of the RTL with one fault each, at both core periods and with a drifting ctrl_clk: every
 # fault must fail with the errors that its patch expects, and the unfaulted copy pass; BENCH_FAULTS names

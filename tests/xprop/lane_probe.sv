@@ -12,18 +12,26 @@ module lane_probe (
 
   import xprop_pkg::*;
 
+  // ports are checked on the copy with scan_in unknown alone
+  string copy;
+  string scope;
+
+  initial split_path($sformatf("%m"), copy, scope);
+
   always @(negedge core_clk) begin
-    if (core_in_reset) begin
-      check($sformatf("%m"), "mac_tx_valid", mac_tx_valid);
-      check($sformatf("%m"), "mac_rx_ready", mac_rx_ready);
-      check($sformatf("%m"), "iq_in_ready", iq_in_ready);
-      check($sformatf("%m"), "iq_out_valid", iq_out_valid);
-      check($sformatf("%m"), "hub_ack", hub_ack);
-      check($sformatf("%m"), "cap_out_valid", cap_out_valid);
-    end
-    if (core_released) begin
-      check($sformatf("%m"), "mac_tx_last", mac_tx_last);
-      check($sformatf("%m"), "iq_out_last", iq_out_last);
+    if (copy != REFERENCE_COPY) begin
+      if (core_in_reset) begin
+        check($sformatf("%m"), "mac_tx_valid", mac_tx_valid);
+        check($sformatf("%m"), "mac_rx_ready", mac_rx_ready);
+        check($sformatf("%m"), "iq_in_ready", iq_in_ready);
+        check($sformatf("%m"), "iq_out_valid", iq_out_valid);
+        check($sformatf("%m"), "hub_ack", hub_ack);
+        check($sformatf("%m"), "cap_out_valid", cap_out_valid);
+      end
+      if (core_released) begin
+        check($sformatf("%m"), "mac_tx_last", mac_tx_last);
+        check($sformatf("%m"), "iq_out_last", iq_out_last);
+      end
     end
   end
 

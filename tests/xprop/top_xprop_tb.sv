@@ -16,6 +16,7 @@ module top_xprop_tb;
   reg ctrl_clk = 1'b0;
   reg rst_n = 1'b1;
   reg ctrl_rst_n = 1'b1;
+  reg scan_en = 1'b0;
 
   reg         reg_req = 1'b0;
   reg         reg_we = 1'b0;
@@ -41,14 +42,15 @@ module top_xprop_tb;
   reg                  cap_in_valid = 1'b0;
   wire                 cap_out_valid;
 
+  // scan_in is unknown throughout, as mission mode allows (Interfaces of the lane array, Scan)
   fhl_top u_dut (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
     .ctrl_clk      (ctrl_clk),
     .ctrl_rst_n    (ctrl_rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (1'b0),
-    .scan_in       (68'd0),
+    .scan_in       ({68{1'bx}}),
     .scan_out      (),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
@@ -79,6 +81,49 @@ module top_xprop_tb;
     .cap_in_tag    (16'd0),
     .cap_in_data   (256'd0),
     .cap_out_valid (cap_out_valid),
+    .cap_out_tag   (),
+    .cap_out_data  ()
+  );
+
+  // the same array with scan_in at 0, whose known registers the array with scan_in unknown must match
+  fhl_top u_reference (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .ctrl_clk      (ctrl_clk),
+    .ctrl_rst_n    (ctrl_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (1'b0),
+    .scan_in       (68'd0),
+    .scan_out      (),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (),
+    .reg_rdata     (),
+    .mac_tx_valid  (),
+    .mac_tx_ready  (mac_tx_ready),
+    .mac_tx_data   (),
+    .mac_tx_last   (),
+    .mac_tx_empty  (),
+    .mac_rx_valid  (mac_rx_valid),
+    .mac_rx_ready  (),
+    .mac_rx_data   (mac_rx_data),
+    .mac_rx_last   (mac_rx_last),
+    .mac_rx_empty  (32'd0),
+    .mac_rx_error  (8'd0),
+    .iq_in_valid   (iq_in_valid),
+    .iq_in_ready   (),
+    .iq_in_data    (iq_in_data),
+    .iq_in_last    (iq_in_last),
+    .iq_out_valid  (),
+    .iq_out_ready  (iq_out_ready),
+    .iq_out_data   (),
+    .iq_out_last   (),
+    .cap_in_valid  (cap_in_valid),
+    .cap_in_tag    (16'd0),
+    .cap_in_data   (256'd0),
+    .cap_out_valid (),
     .cap_out_tag   (),
     .cap_out_data  ()
   );
@@ -231,6 +276,18 @@ module top_xprop_tb;
     accesses_done = 1'b1;
   end
 
+`ifdef XPROP_SCAN_EN_PULSE
+  // scan_en high over one rising edge of core_clk, halfway through the traffic
+  initial begin
+    wait (traffic);
+    repeat (CHECK_CYCLES / 2) @(negedge core_clk);
+    scan_en = 1'b1;
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    $display("xprop: scan_en high from %0.3f to %0.3f ns", $realtime - CORE_PERIOD, $realtime);
+  end
+`endif
+
   initial begin
     wait (traffic);
     repeat (CHECK_CYCLES) @(posedge core_clk);
@@ -241,6 +298,8 @@ module top_xprop_tb;
       $display("xprop: register accesses still open after %0d cycles", CHECK_CYCLES);
       failures++;
     end
+    $display("xprop: %0d of the samples are of registers known in %s, %0d unknown", register_samples,
+             REFERENCE_COPY, register_unknowns);
     if (unknowns > 0 || failures > 0) begin
       $fatal(1, "xprop: FAIL, %0d unknown of %0d samples from reset to %0d cycles of traffic, %0d other failures",
              unknowns, samples, CHECK_CYCLES, failures);

@@ -1,0 +1,1 @@
++define+XPROP_SCAN_EN_PULSE
