@@ -99,6 +99,14 @@ port_budget [at_mean_arrival $ctrl_clock] reg_* 2000
 # in mission mode the tester holds the scan pins still, so they get a token 100 ps outside, and the wire to the
 # far lanes still counts against the core clock
 port_budget $core_outside scan_* [dict get {func 100 shift 2000} $mode]
+if {$mode eq "func"} {
+  # scan_en low selects every scan flop's functional input, so scan_in reaches no register's state in mission
+  # mode, and scan_out carries no defined value there (Interfaces of the lane array, Scan); their setup is timed
+  # in shift mode alone, and their hold checks stay in both modes
+  set_false_path -setup -from [get_ports scan_in*]
+  # likewise for the outputs
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # resets
 # rst_n and ctrl_rst_n are asynchronous and enter only reset synchronizers, so their wires are bounded to one core

@@ -230,6 +230,18 @@ not carried into the core domain.
 The first access may start in the first ``ctrl_clk`` cycle after the
 synchronized control reset has released.
 
+Scan
+----
+
+In mission mode ``test_mode`` and ``scan_en`` are held low. Every scan flop
+then takes its functional input, so ``scan_in`` has no effect on any register,
+and the tester may leave it at any value, changing or not. ``scan_out`` is
+driven by the last flop of its chain and changes with that flop's functional
+state. Its value in mission mode is not defined and must not be used.
+
+While shifting, ``test_mode`` and ``scan_en`` are high and both clock pins
+carry one scan clock of at most 100 MHz, and a chain shifts one bit a clock.
+
 Register port
 -------------
 

@@ -228,4 +228,30 @@ proc spread_pins {names y} {
 spread_pins [port_names {mac_tx_* mac_rx_*}] $die_height
 spread_pins [port_names {hub_* iq_in_* iq_out_* sym_* rst_n test_mode scan_en}] 0
 
+# reset synchronizer
+# its two flops stand at the rst_n pin, so that the top's reset trunk ends at them and the synchronized reset
+# spreads from there; placed by their fan-out alone they stood up to 300 um from the pin
+set reset_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set reset_x [expr {([$reset_box xMin] + [$reset_box xMax]) / 2}]
+set reset_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]]} {
+    lappend reset_cells $inst
+  }
+}
+if {![llength $reset_cells]} {
+  error "no cell of the reset synchronizer"
+}
+set dbu [$block getDbUnitsPerMicron]
+set reset_region [odb::dbRegion_create $block reset]
+$reset_region setRegionType INCLUSIVE
+odb::dbBox_create $reset_region \
+  [expr {max(round($core_margin * $dbu), $reset_x - round(8.0 * $dbu))}] [expr {round($core_margin * $dbu)}] \
+  [expr {min(round(($die_width - $core_margin) * $dbu), $reset_x + round(8.0 * $dbu))}] \
+  [expr {round(($core_margin + 3.0) * $dbu)}]
+set reset_group [odb::dbGroup_create $reset_region reset]
+foreach inst $reset_cells {
+  $reset_group addInst $inst
+}
+
 save_stage floorplan

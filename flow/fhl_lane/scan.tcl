@@ -184,10 +184,13 @@ proc chain_head_net {port} {
 }
 
 # the input that carries a chain's last flop out to scan_out, behind the buffers that serve it alone
-# repair may drive a long tail with pairs of inverters, which keep the chain's polarity
+# repair may drive a long tail through inverters, and may have tapped it off the complement of the flop's output.
+# An even count keeps the chain's polarity. An odd one is taken out, back to the port's own buffer, whose input is
+# returned, and repair buffers the new tail again.
 proc chain_tail_input {port} {
   set net [port_net $port]
   set inverters 0
+  set cells {}
   for {set step 0} {$step < 16} {incr step} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -198,6 +201,7 @@ proc chain_tail_input {port} {
     if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       break
     }
+    lappend cells $inst
     if {[string match INV* [[$inst getMaster] getName]]} {
       incr inverters
     }
@@ -208,14 +212,25 @@ proc chain_tail_input {port} {
     }
     set loads [expr {[llength [$upstream getITerms]] - 1 + [llength [$upstream getBTerms]]}]
     if {[string match SDFH* [[[$upstream_driver getInst] getMaster] getName]] || $loads > 1} {
-      if {$inverters % 2} {
-        error "scan: $port is driven through $inverters inverters from its chain"
+      if {$inverters % 2 == 0} {
+        return $input
       }
-      return $input
+      if {[string match INV* [[[lindex $cells 0] getMaster] getName]]} {
+        error "scan: $port is driven by an inverter"
+      }
+      foreach cell [lrange $cells 1 end] {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        if {$output ne [[[lindex $cells 0] findITerm A] getNet]} {
+          odb::dbNet_destroy $output
+        }
+      }
+      puts "scan: the tail of $port through $inverters inverters is taken out"
+      return [[lindex $cells 0] findITerm A]
     }
     set net $upstream
   }
-  error "scan: $port is not driven from a scan flop through buffers and pairs of inverters"
+  error "scan: $port is not driven from a scan flop through buffers and inverters"
 }
 
 # buffers and inverters left with no load once the chains move

@@ -400,12 +400,37 @@ proc buffered_nets {net} {
 # are held in both, so that the hold delay of the lanes' IQ outputs goes ahead of the station's select, off the path
 # of the port's ready. The repeaters in place are held too: repair turned some into hold cells, and one of those on
 # a long net read 344 ps of slew in sign-off. Port buffers may still become hold cells, on their short nets.
+# the single-load nets from an input port to its first net that fans out
+# iq_out_ready reaches its output station's registers through a chain of fan-out buffers, so registers near the
+# head of the chain need hold delay and those at its tail need none. A delay cell on the shared part would delay
+# every register and took 153 ps of setup at SS, so these nets are kept from every repair after the clock tree.
+proc port_trunk_nets {port} {
+  set nets {}
+  set net [get_nets -of_objects $port]
+  while {1} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    lappend nets $net
+    set outputs [get_pins -quiet -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+    if {[llength $outputs] != 1} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $outputs]
+    if {$net eq ""} {
+      break
+    }
+  }
+  return $nets
+}
+
 proc repair_hold_with_delay_cells {margin args} {
   set buffers [get_lib_cells */BUF*]
   set large [get_lib_cells */HB4xp67_ASAP7_75t_L]
   set small [get_lib_cells {*/HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L}]
   set tight_inputs {}
-  foreach port [get_ports -filter "direction == input" {mac_* cap_* iq_out_ready*}] {
+  foreach port [get_ports -filter "direction == input" {mac_* cap_*}] {
     lappend tight_inputs {*}[buffered_nets [get_nets -of_objects $port]]
   }
   set station_nets [get_nets -of_objects [get_pins u_iq_out_station*.out_data*/D]]

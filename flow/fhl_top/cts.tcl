@@ -170,8 +170,15 @@ load_constraints func
 # setup and hold in mission mode
 set setup_margin 10
 set hold_margin 10
+
+# the ready inputs' shared nets stay as built from here on, since setup repair pads hold misses too
+set ready_trunks {}
+foreach port [get_ports -filter "direction == input" iq_out_ready*] {
+  lappend ready_trunks {*}[port_trunk_nets $port]
+}
+set_dont_touch $ready_trunks
 repair_timing -setup -setup_margin $setup_margin
-delay_input_ports [get_ports -filter "direction == input" {iq_in_* iq_out_ready*}] $hold_margin $setup_margin
+delay_input_ports [get_ports -filter "direction == input" iq_in_*] $hold_margin $setup_margin
 repair_hold_with_delay_cells $hold_margin -max_buffer_percent 30
 
 detailed_placement

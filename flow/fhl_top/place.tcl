@@ -160,8 +160,137 @@ remove_regions hub
 global_placement -timing_driven -density $density -skip_initial_place
 remove_regions *_lane*
 
+# core reset trunk
+# the synchronized core reset runs from its driver along the middle of the strip to the west and to the east,
+# through strong buffers one at each lane's rst_n pin, which drives that pin and the next stage, and repeaters
+# where a stage would run longer than the segment. Repair leaves the trunk as built.
+set reset_cell BUFx12f_ASAP7_75t_SL
+set reset_segment 120.0
+set reset_y [expr {($strip_bottom + $split) / 2 / double($dbu)}]
+# placement may already have buffered the net, so each lane pin is traced back through buffers to the source
+proc reset_source {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "the lanes' reset net [$net getName] has no driver"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [list $net $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+lassign [reset_source [[[lindex $lanes 0] findITerm rst_n] getNet]] reset_net reset_driver
+foreach lane $lanes {
+  if {[lindex [reset_source [[$lane findITerm rst_n] getNet]] 0] ne $reset_net} {
+    error "the lanes' rst_n pins come from more than one source"
+  }
+}
+
+proc add_reset_buffer {name x y input} {
+  global reset_cell
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $reset_cell]
+  set inst [odb::dbInst_create $block $cell $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron]) - [$cell getWidth] / 2}] \
+    [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc add_reset_chain {side net x lane_pins} {
+  global reset_segment reset_y
+  foreach {lane pin_x} $lane_pins {
+    set steps [expr {max(1, int(ceil(abs($pin_x - $x) / $reset_segment - 1e-6)))}]
+    for {set i 1} {$i < $steps} {incr i} {
+      set net [add_reset_buffer reset_${side}_[$lane getName]_repeater$i \
+        [expr {$x + ($pin_x - $x) * $i / $steps}] $reset_y $net]
+    }
+    set net [add_reset_buffer reset_[$lane getName] $pin_x $reset_y $net]
+    set pin [$lane findITerm rst_n]
+    $pin disconnect
+    $pin connect $net
+    set x $pin_x
+  }
+}
+
+lassign [$reset_driver getLocation] driver_x driver_y
+set root_x [expr {$driver_x / double($dbu)}]
+set root_net [add_reset_buffer reset_root $root_x $reset_y $reset_net]
+set west {}
+set east {}
+foreach lane $lanes {
+  set box [[$lane findITerm rst_n] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {$pin_x < $root_x} {
+    set west [linsert $west 0 $lane $pin_x]
+  } else {
+    lappend east $lane $pin_x
+  }
+}
+add_reset_chain west $root_net $root_x $west
+add_reset_chain east $root_net $root_x $east
+
+# buffers that served the lane pins alone are left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match reset_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+    }
+  }
+}
+set reset_cells {}
+set reset_nets {}
+foreach inst [$block getInsts] {
+  if {[string match reset_* [$inst getName]]} {
+    lappend reset_cells [$inst getName]
+    lappend reset_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+lappend reset_nets [$reset_net getName]
+set_dont_touch $reset_cells
+set_dont_touch $reset_nets
+puts "place: core reset trunk of [llength $reset_cells] buffers"
+
 estimate_parasitics -placement
 buffer_ports
+
+# capture ends
+# the capture ports' buffers stand at their pins on the west and east edges, where u_lane0's input and u_lane7's
+# output limit the array, so they take the strong buffer that drives the external load or the wire to the lane pin
+set capture_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set resized 0
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      $inst swapMaster $capture_buffer
+      incr resized
+    }
+  }
+}
+puts "place: $resized capture port buffers resized"
 
 # scan_en and test_mode are held by case analysis in either mode, so port buffering and repair leave their nets alone
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
