@@ -27,3 +27,34 @@ proc link_timing_design {top} {
 proc repair_hold_misses {margin args} {
   repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
 }
+
+# nets whose routing the wiring check finds in a ring of metal are routed again from fresh guides;
+# returns the count of nets
+proc reroute_wiring_faults {route_time_limit} {
+  with_output_to_variable text { check_wiring -verbose }
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^(Loop|Ring)\s+(\S+)\s} $line -> kind name]} {
+      lappend names $name
+    }
+  }
+  set names [lsort -unique $names]
+  if {![llength $names]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "wiring: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+  puts "wiring: [llength $names] nets routed again: $names"
+  return [llength $names]
+}
