@@ -1,6 +1,7 @@
 CI_BUILD := build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := lane-function top-function lane-bench-1200 top-bench-1200 bench-faults bench-faults-bad lane-place lane-equiv lane-early lane-floorplan top-synth top-early
+CI_STEPS := lane-function top-function lane-bench-1200 top-bench-1200 bench-faults bench-faults-bad level-cases lane-place \
+  lane-equiv lane-early lane-early-1200 lane-floorplan top-synth top-early top-early-1200
 
 SIGNOFF ?= signoff
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
@@ -65,6 +66,10 @@ ci-bench-faults:
 ci-bench-faults-bad: ci-bench-faults
 	$(call ci_step,bench-faults-bad,$(MAKE) --no-print-directory bench-faults-bad)
 
+# the levels checks' verdicts on made-up sessions
+ci-level-cases:
+	$(call ci_step,level-cases,$(MAKE) --no-print-directory level-check-cases)
+
 # lane through global placement
 ci-lane-place:
 	$(call ci_step,lane-place,$(MAKE) --no-print-directory place-lane)
@@ -81,6 +86,9 @@ ci-lane-equiv: ci-lane-place
 ci-lane-early: ci-lane-place
 	$(call ci_step,lane-early,$(call signoff_step,signoff/$(LANE).toml --early $(LANE_BUILD)/place.def,lane-early))
 
+ci-lane-early-1200: ci-lane-place
+	$(call ci_step,lane-early-1200,$(call signoff_step,signoff/$(LANE)_1200.toml --early $(LANE_BUILD)/place.def,lane-early-1200))
+
 # steps after placement
 # they only read the placed lane, so their own make runs take it as it is, and several can run at once
 CI_AFTER_PLACE = $(MAKE) --no-print-directory -o $(LANE_BUILD)/place.odb
@@ -95,3 +103,6 @@ ci-top-synth: ci-lane-place
 
 ci-top-early: ci-top-synth
 	$(call ci_step,top-early,$(call signoff_step,signoff/$(TOP).toml --early $(TOP_BUILD)/synth.v,top-early))
+
+ci-top-early-1200: ci-top-synth
+	$(call ci_step,top-early-1200,$(call signoff_step,signoff/$(TOP)_1200.toml --early $(TOP_BUILD)/synth.v,top-early-1200))

@@ -17,6 +17,9 @@ load_constraints func
 set route_time_limit 3600
 repair_routed $rules_file $route_time_limit
 
+# a net that the repair's routing left with a ring of metal is routed again
+reroute_wiring_faults $route_time_limit
+
 # fill, each threshold voltage with its own cells
 set fillers {}
 foreach vt {L SL} {

@@ -73,6 +73,9 @@ foreach inst $kept {
 }
 load_constraints func
 
+# a net that the repair's routing left with a ring of metal is routed again
+reroute_wiring_faults $route_time_limit
+
 # fill, each threshold voltage with its own cells
 set fillers {}
 foreach vt {L SL} {
