@@ -39,7 +39,7 @@ scan-check-top: $(CELL_MODELS)
 # four-state runs from reset, of the array's RTL, of the lane's final netlist and of the top's final netlist with the
 # lane's in all eight places, each with scan_in unknown throughout mission mode
 XPROP_RTL ?= $(TOP_RTL)
-XPROP_SCAN_EN_PULSE := tests/xprop/scan_en_pulse.f
+XPROP_SCAN_EN_PULSE := tests/cases/xprop/scan_en_pulse.f
 
 # $(1) output folder, $(2) bench, $(3) netlists
 xprop_gate = XPROP_OUT=$(CHECKS_BUILD)/$(1) XPROP_BENCH=tests/xprop/$(2).sv XPROP_DESIGN="$(CELL_MODELS) $(SRAM_MODELS)" \
