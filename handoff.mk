@@ -1,11 +1,12 @@
-# hand-off set of the lane and the assembled top
+# hand-off set of the lane and the assembled top, at both speed grades
 # the runs that the set comes from, as the run records name them; a layout of main that no run record names yet
 # is written as unrecorded
 HANDOFF_LANE_RUN ?= unrecorded
 HANDOFF_TOP_RUN ?= unrecorded
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff-work
+HANDOFF ?= $(BUILD_ROOT)/handoff
+HANDOFF_WORK ?= $(BUILD_ROOT)/handoff-work
+HANDOFF_GRADES := 1000 1200
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LEVELS := $(LANE) $(TOP)
@@ -14,8 +15,25 @@ HANDOFF_NUMBERS := $(HANDOFF_WORK)/numbers
 
 .PHONY: handoff handoff-set handoff-constraints handoff-timing handoff-altered handoff-numbers
 
+# each grade's environment, core period and levels folder
+handoff_grade_vars = $(or $(GRADE_VARS_$(1)),$(error no GRADE_VARS_$(1) for the hand-off grade $(1)))
+handoff_period = $(patsubst CORE_PERIOD_PS=%,%,$(filter CORE_PERIOD_PS=%,$(call handoff_grade_vars,$(1))))
+handoff_levels = $(BUILD_ROOT)/levels$(if $(filter 1200,$(1)),-1200)
+
+# the levels folders are named here as levels.mk names them, and a change there must be made here too
+ifneq ($(call handoff_levels,$(LEVELS_GRADE)),$(LEVELS_BUILD))
+$(error the hand-off reads the levels reports of grade $(LEVELS_GRADE) from $(call handoff_levels,$(LEVELS_GRADE)), \
+  but levels.mk writes them to $(LEVELS_BUILD))
+endif
+
+# flat timing and the budget table at every grade, all of them run before any failure stops the set
 handoff: finish-lane views-lane finish-top views-top
-	@$(MAKE) --no-print-directory flat-timing budget-table
+	@failed=0; \
+	  for grade in $(HANDOFF_GRADES); do \
+	    echo "handoff: levels at grade $$grade"; \
+	    $(MAKE) --no-print-directory -k LEVELS_GRADE=$$grade flat-timing budget-table || failed=1; \
+	  done; \
+	  exit $$failed
 	@$(MAKE) --no-print-directory handoff-set
 
 # each level's build, views, committed constraints and the lane views that its timing reads
@@ -28,6 +46,12 @@ handoff_sdc_$(TOP) := $(TOP_SDC)
 handoff_env_$(LANE) = FLOW_DIR=$(LANE_FLOW) BUILD_DIR=$(LANE_BUILD) THREADS=$(THREADS)
 handoff_env_$(TOP) = FLOW_DIR=$(TOP_FLOW) BUILD_DIR=$(TOP_BUILD) THREADS=$(THREADS) LANE_VIEW_DIR=$(TOP_LANE_VIEWS)
 handoff_inputs_$(TOP) = $(TOP_LANE_FILES)
+
+# a grade's settings as a file, rewritten only when they change, so that its sessions follow them
+$(HANDOFF_WORK)/grade_%.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call handoff_grade_vars,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a layout tool session of the constraints script
 # $(1) label, $(2) level, $(3) environment, $(4) log
@@ -46,43 +70,47 @@ define handoff_age
 	done
 endef
 
-# each level alone, one mode and one corner a session, first with the committed constraints, which also gives
-# the stand-alone file, then with that file alone
-# $(1) level, $(2) mode, $(3) corner
+# each level alone at one grade, one mode and one corner a session, first with the committed constraints, which
+# also gives the stand-alone file, then with that file alone, both in the grade's environment
+# $(1) grade, $(2) level, $(3) mode, $(4) corner
 define handoff_corner
-$(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/committed.txt $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc \
-  $(HANDOFF_NUMBERS)/$(1)_$(2)_$(3).sdc &: \
-  $(handoff_build_$(1))/final.odb $(handoff_sdc_$(1)) $(handoff_inputs_$(1)) $(handoff_views_$(1))/$(1)_$(3).spef \
-  /opt/signoff/sdc.tcl scripts/handoff_constraints.tcl
-	$$(call handoff_age,$(handoff_build_$(1))/final.odb,$(handoff_views_$(1))/$(1)_$(3).spef)
-	$$(call handoff_session,$(1) $(2) $(3) with the committed constraints,$(1),HANDOFF_STEP=committed \
-	  HANDOFF_MODE=$(2) HANDOFF_CORNER=$(call upper_corner,$(3)) HANDOFF_SDC=$(handoff_sdc_$(1)) \
-	  HANDOFF_SPEF=$(handoff_views_$(1))/$(1)_$(3).spef HANDOFF_SDC_OUT=$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_NUMBERS_OUT=$(HANDOFF_NUMBERS)/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_OUT=$(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/committed.txt,$(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/committed.log)
+$(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/committed.txt $(HANDOFF_WORK)/sdc/$(2)_$(1)_$(3)_$(4).sdc \
+  $(HANDOFF_NUMBERS)/$(2)_$(1)_$(3)_$(4).sdc &: \
+  $(handoff_build_$(2))/final.odb $(handoff_sdc_$(2)) $(handoff_inputs_$(2)) $(handoff_views_$(2))/$(2)_$(4).spef \
+  $(HANDOFF_WORK)/grade_$(1).txt /opt/signoff/sdc.tcl scripts/handoff_constraints.tcl
+	$$(call handoff_age,$(handoff_build_$(2))/final.odb,$(handoff_views_$(2))/$(2)_$(4).spef)
+	$$(call handoff_session,$(2) $(3) $(4) at $(1) with the committed constraints,$(2),$(call handoff_grade_vars,$(1)) \
+	  HANDOFF_STEP=committed HANDOFF_MODE=$(3) HANDOFF_CORE_PERIOD=$(call handoff_period,$(1)) \
+	  HANDOFF_CORNER=$(call upper_corner,$(4)) HANDOFF_SDC=$(handoff_sdc_$(2)) \
+	  HANDOFF_SPEF=$(handoff_views_$(2))/$(2)_$(4).spef HANDOFF_SDC_OUT=$(HANDOFF_WORK)/sdc/$(2)_$(1)_$(3)_$(4).sdc \
+	  HANDOFF_NUMBERS_OUT=$(HANDOFF_NUMBERS)/$(2)_$(1)_$(3)_$(4).sdc \
+	  HANDOFF_OUT=$(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/committed.txt,$(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/committed.log)
 
-$(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/standalone.txt: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc \
-  $(handoff_build_$(1))/final.odb $(handoff_inputs_$(1)) $(handoff_views_$(1))/$(1)_$(3).spef \
+$(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/standalone.txt: $(HANDOFF_WORK)/sdc/$(2)_$(1)_$(3)_$(4).sdc \
+  $(handoff_build_$(2))/final.odb $(handoff_inputs_$(2)) $(handoff_views_$(2))/$(2)_$(4).spef \
   scripts/handoff_constraints.tcl
-	$$(call handoff_session,$(1) $(2) $(3) with the stand-alone constraints,$(1),HANDOFF_STEP=standalone \
-	  HANDOFF_CORNER=$(call upper_corner,$(3)) HANDOFF_SDC=$$< HANDOFF_SPEF=$(handoff_views_$(1))/$(1)_$(3).spef \
-	  HANDOFF_OUT=$$@,$$(basename $$@).log)
+	$$(call handoff_session,$(2) $(3) $(4) at $(1) with the stand-alone constraints,$(2),$(call handoff_grade_vars,$(1)) \
+	  HANDOFF_STEP=standalone HANDOFF_CORNER=$(call upper_corner,$(4)) HANDOFF_SDC=$$< \
+	  HANDOFF_SPEF=$(handoff_views_$(2))/$(2)_$(4).spef HANDOFF_OUT=$$@,$$(basename $$@).log)
 
-$(HANDOFF_NUMBERS)/timing/$(1)/$(2)_$(3)/standalone.txt: $(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/committed.txt
+$(HANDOFF_NUMBERS)/timing/$(1)/$(2)/$(3)_$(4)/standalone.txt: $(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/committed.txt
 	@mkdir -p $$(@D)
-	@cp $(HANDOFF_WORK)/timing/$(1)/$(2)_$(3)/committed.txt* $$(@D)/
-	$$(call handoff_session,$(1) $(2) $(3) with the budgets as plain numbers,$(1),HANDOFF_STEP=standalone \
-	  HANDOFF_CORNER=$(call upper_corner,$(3)) HANDOFF_SDC=$(HANDOFF_NUMBERS)/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_SPEF=$(handoff_views_$(1))/$(1)_$(3).spef HANDOFF_OUT=$$@,$$(basename $$@).log)
+	@cp $(HANDOFF_WORK)/timing/$(1)/$(2)/$(3)_$(4)/committed.txt* $$(@D)/
+	$$(call handoff_session,$(2) $(3) $(4) at $(1) with the budgets as plain numbers,$(2),$(call handoff_grade_vars,$(1)) \
+	  HANDOFF_STEP=standalone HANDOFF_CORNER=$(call upper_corner,$(4)) \
+	  HANDOFF_SDC=$(HANDOFF_NUMBERS)/$(2)_$(1)_$(3)_$(4).sdc HANDOFF_SPEF=$(handoff_views_$(2))/$(2)_$(4).spef \
+	  HANDOFF_OUT=$$@,$$(basename $$@).log)
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_corner,$(level),$(mode),$(corner))))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(grade),$(level),$(mode),$(corner)))))))
 
-HANDOFF_SESSIONS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/$(level)/$(mode)_$(corner))))
-HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_SESSIONS := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_WORK)/timing/$(grade)/$(level)/$(mode)_$(corner)))))
+HANDOFF_SDCS := $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS),\
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_WORK)/sdc/$(level)_$(grade)_$(mode)_$(corner).sdc))))
 
 HANDOFF_TIMING := $(foreach session,$(HANDOFF_SESSIONS),$(session)/committed.txt $(session)/standalone.txt)
 handoff_compare = $(PYTHON_EXE) scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
@@ -96,54 +124,71 @@ $(HANDOFF_WORK)/gds/$(TOP).gds: $(TOP_BUILD)/final.gds $(LANE_BUILD)/final.gds s
 	@$(PYTHON_EXE) scripts/handoff_gds.py --top-gds $(TOP_BUILD)/final.gds --block-gds $(LANE_BUILD)/final.gds \
 	  --top $(TOP) --block $(LANE) --places $(words $(LEVELS_LANES)) --out $@ --report $(@D)/check.txt
 
-# files of the set, each as NAME=SOURCE
+# files of the set, each as GRADE:NAME=SOURCE, where the grade is both for a file that serves either
 # $(1) level
-handoff_views = $(1)/$(1).lef=$(handoff_views_$(1))/$(1).lef $(1)/$(1).v=$(handoff_views_$(1))/$(1).v \
-  $(foreach corner,ss tt ff,$(1)/$(1)_$(corner).lib=$(handoff_views_$(1))/$(1)_$(corner).lib \
-    $(1)/$(1)_$(corner).spef=$(handoff_views_$(1))/$(1)_$(corner).spef)
-handoff_constraints = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(1)/$(1)_$(mode)_$(corner).sdc=$(HANDOFF_WORK)/sdc/$(1)_$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(LANE)/$(LANE).gds=$(LANE_BUILD)/final.gds $(call handoff_views,$(LANE)) \
-  $(call handoff_constraints,$(LANE)) $(TOP)/$(TOP).gds=$(HANDOFF_WORK)/gds/$(TOP).gds $(call handoff_views,$(TOP)) \
-  $(call handoff_constraints,$(TOP)) levels/budget_table.rst=$(LEVELS_BUILD)/budget_table.rst \
-  levels/flat_timing.txt=$(LEVELS_BUILD)/flat_timing.txt timing_comparison.txt=$(HANDOFF_WORK)/timing_comparison.txt \
-  gds_check.txt=$(HANDOFF_WORK)/gds/check.txt
+handoff_views = $(foreach file,$(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef),\
+  both:$(1)/$(file)=$(handoff_views_$(1))/$(file))
+handoff_constraints = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(grade):$(1)/$(1)_$(grade)_$(mode)_$(corner).sdc=$(HANDOFF_WORK)/sdc/$(1)_$(grade)_$(mode)_$(corner).sdc)))
+handoff_reports = $(foreach grade,$(HANDOFF_GRADES),\
+  $(grade):levels/budget_table_$(grade).rst=$(call handoff_levels,$(grade))/budget_table.rst \
+  $(grade):levels/flat_timing_$(grade).txt=$(call handoff_levels,$(grade))/flat_timing.txt)
+HANDOFF_FILES = both:$(LANE)/$(LANE).gds=$(LANE_BUILD)/final.gds $(call handoff_views,$(LANE)) \
+  $(call handoff_constraints,$(LANE)) both:$(TOP)/$(TOP).gds=$(HANDOFF_WORK)/gds/$(TOP).gds \
+  $(call handoff_views,$(TOP)) $(call handoff_constraints,$(TOP)) $(handoff_reports) \
+  both:timing_comparison.txt=$(HANDOFF_WORK)/timing_comparison.txt both:gds_check.txt=$(HANDOFF_WORK)/gds/check.txt
 
 handoff_sources = $(foreach file,$(1),$(lastword $(subst =, ,$(file))))
 
-# the set is written afresh, and only where the comparison and flat timing pass and neither a view nor the levels'
-# reports are older than the final database they come from, nor the top older than the lane
+# the set is written afresh, and only where the comparison passes and flat timing passes at every grade, each
+# grade's reports are its own, and neither a view nor the levels' reports are older than the final database they
+# come from, nor the top older than the lane
 handoff-set: $(HANDOFF_TIMING) $(HANDOFF_WORK)/gds/$(TOP).gds
 	@rm -rf $(HANDOFF)
 	@$(handoff_compare)
-	@tail -n 1 $(LEVELS_BUILD)/flat_timing.txt | grep -q '^flat timing: PASS' || \
-	  { echo "handoff: $(LEVELS_BUILD)/flat_timing.txt does not end in a pass"; exit 1; }
+	@failed=0; \
+	  $(foreach grade,$(HANDOFF_GRADES),\
+	    tail -n 1 $(call handoff_levels,$(grade))/flat_timing.txt | grep -q '^flat timing: PASS' || \
+	      { echo "handoff: $(call handoff_levels,$(grade))/flat_timing.txt does not end in a pass"; failed=1; }; \
+	    grep -q 'with core_clk at $(call handoff_period,$(grade)) ps,' $(call handoff_levels,$(grade))/budget_table.rst || \
+	      { echo "handoff: $(call handoff_levels,$(grade))/budget_table.rst is not of grade $(grade)"; failed=1; };) \
+	  exit $$failed
 	$(call handoff_age,$(LANE_BUILD)/final.odb,$(call handoff_sources,$(call handoff_views,$(LANE))) $(TOP_BUILD)/final.odb)
-	$(call handoff_age,$(TOP_BUILD)/final.odb,$(call handoff_sources,$(call handoff_views,$(TOP))) \
-	  $(LEVELS_BUILD)/budget_table.rst $(LEVELS_BUILD)/flat_timing.txt)
+	$(call handoff_age,$(TOP_BUILD)/final.odb,$(call handoff_sources,$(call handoff_views,$(TOP)) $(handoff_reports)))
 	@$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF) --lane-run $(HANDOFF_LANE_RUN) \
-	  --top-run $(HANDOFF_TOP_RUN) $(HANDOFF_FILES)
+	  --top-run $(HANDOFF_TOP_RUN) $(foreach grade,$(HANDOFF_GRADES),--grade "$(grade) $(call handoff_grade_vars,$(grade))") \
+	  $(HANDOFF_FILES)
 
-# each level alone at each corner and in each mode, with the committed and the stand-alone constraints
+# each level alone at each grade, corner and mode, with the committed and the stand-alone constraints
 handoff-timing: $(HANDOFF_TIMING)
 	@$(handoff_compare)
 
-# the comparison must catch one delay changed by 5 ps in a copy of the lane's mission-mode file
-HANDOFF_ALTERED := $(HANDOFF_WORK)/altered/$(LANE)/func_ss
+# the comparison must catch one delay changed by 5 ps in a copy of the lane's mission-mode file at each grade
+# the comparison also exits with an error where a session's files are missing, so the changed delay is looked
+# for in its report
+HANDOFF_ALTERED := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_WORK)/altered/$(grade)/$(LANE)/func_ss)
 
-handoff-altered: $(HANDOFF_WORK)/timing/$(LANE)/func_ss/committed.txt
-	@mkdir -p $(HANDOFF_ALTERED)
+$(HANDOFF_WORK)/altered/%/$(LANE)/func_ss/standalone.txt: $(HANDOFF_WORK)/timing/%/$(LANE)/func_ss/committed.txt
+	@mkdir -p $(@D)
 	@awk '!done && $$1 == "set_output_delay" && / -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' \
-	  $(HANDOFF_WORK)/sdc/$(LANE)_func_ss.sdc > $(HANDOFF_ALTERED)/$(LANE)_func_ss.sdc
-	@diff $(HANDOFF_WORK)/sdc/$(LANE)_func_ss.sdc $(HANDOFF_ALTERED)/$(LANE)_func_ss.sdc | cut -c 1-160 || true
-	@cp $(HANDOFF_WORK)/timing/$(LANE)/func_ss/committed.txt* $(HANDOFF_ALTERED)/
-	$(call handoff_session,$(LANE) func ss with the altered constraints,$(LANE),HANDOFF_STEP=standalone \
-	  HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_ALTERED)/$(LANE)_func_ss.sdc HANDOFF_SPEF=$(LANE_VIEWS)/$(LANE)_ss.spef \
-	  HANDOFF_OUT=$(HANDOFF_ALTERED)/standalone.txt,$(HANDOFF_ALTERED)/standalone.log)
-	@if $(PYTHON_EXE) scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
-	  --report $(HANDOFF_WORK)/altered/comparison.txt $(HANDOFF_ALTERED); then \
-	  echo "handoff: the comparison passed a changed delay"; exit 1; \
-	else echo "handoff: the comparison failed on the changed delay, as it must"; fi
+	  $(HANDOFF_WORK)/sdc/$(LANE)_$*_func_ss.sdc > $(@D)/$(LANE)_$*_func_ss.sdc
+	@! cmp -s $(HANDOFF_WORK)/sdc/$(LANE)_$*_func_ss.sdc $(@D)/$(LANE)_$*_func_ss.sdc || \
+	  { echo "handoff: no maximum output delay to raise in $(HANDOFF_WORK)/sdc/$(LANE)_$*_func_ss.sdc"; exit 1; }
+	@diff $(HANDOFF_WORK)/sdc/$(LANE)_$*_func_ss.sdc $(@D)/$(LANE)_$*_func_ss.sdc | cut -c 1-160 || true
+	@cp $(HANDOFF_WORK)/timing/$*/$(LANE)/func_ss/committed.txt* $(@D)/
+	$(call handoff_session,$(LANE) func ss at $* with the altered constraints,$(LANE),$(call handoff_grade_vars,$*) \
+	  HANDOFF_STEP=standalone HANDOFF_CORNER=SS HANDOFF_SDC=$(@D)/$(LANE)_$*_func_ss.sdc \
+	  HANDOFF_SPEF=$(LANE_VIEWS)/$(LANE)_ss.spef HANDOFF_OUT=$@,$(@D)/standalone.log)
+
+handoff-altered: $(addsuffix /standalone.txt,$(HANDOFF_ALTERED))
+	@$(foreach grade,$(HANDOFF_GRADES),\
+	  rm -f $(HANDOFF_WORK)/altered/comparison_$(grade).txt; \
+	  if $(PYTHON_EXE) scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --report $(HANDOFF_WORK)/altered/comparison_$(grade).txt $(HANDOFF_WORK)/altered/$(grade)/$(LANE)/func_ss; then \
+	    echo "handoff: the comparison passed a changed delay at $(grade)"; exit 1; \
+	  elif ! grep -q '^$(grade) $(LANE) func SS: .* (setup) differs by' $(HANDOFF_WORK)/altered/comparison_$(grade).txt; then \
+	    echo "handoff: the comparison at $(grade) failed without finding the changed delay"; exit 1; \
+	  else echo "handoff: the comparison failed on the changed delay at $(grade), as it must"; fi;)
 
 # the same comparison with the budgets as plain numbers, which lose the credit for the clock path that a port's
 # register shares with the reference register, so this one is expected to fail

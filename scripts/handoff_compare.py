@@ -96,16 +96,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--report", required=True)
-    parser.add_argument("sessions", nargs="+", help="LEVEL/MODE_CORNER folders")
+    parser.add_argument("sessions", nargs="+", help="GRADE/LEVEL/MODE_CORNER folders")
     args = parser.parse_args()
 
     lines = [
-        f"{'level':9} {'mode':6} {'corner':6} {'setup committed':>15} {'stand-alone':>11} {'diff':>6} "
+        f"{'grade':5} {'level':9} {'mode':6} {'corner':6} {'setup committed':>15} {'stand-alone':>11} {'diff':>6} "
         f"{'hold committed':>14} {'stand-alone':>11} {'diff':>6} {'port diff':>9} {'constraints':>11}  register",
     ]
     failed = []
+    grades = {}
     for folder in args.sessions:
         session = Path(folder)
+        grade = session.parent.parent.name
         level = session.parent.name
         mode, corner = session.name.split("_")
         row, faults = compare(session, args.tolerance)
@@ -113,13 +115,16 @@ def main():
         committed_pins, alone_pins = row["pins"]
         register = "same" if committed_pins == alone_pins else "other"
         lines.append(
-            f"{level:9} {mode:6} {corner.upper():6} {setup[0]:15.3f} {setup[1]:11.3f} {setup[2]:6.3f} "
+            f"{grade:5} {level:9} {mode:6} {corner.upper():6} {setup[0]:15.3f} {setup[1]:11.3f} {setup[2]:6.3f} "
             f"{hold[0]:14.3f} {hold[1]:11.3f} {hold[2]:6.3f} {row['port'][0]:9.3f} "
             f"{'same' if not row['constraints'] else str(row['constraints']) + ' differ':>11}  {register}")
-        failed += [f"{level} {mode} {corner.upper()}: {fault}" for fault in faults]
+        failed += [f"{grade} {level} {mode} {corner.upper()}: {fault}" for fault in faults]
+        grades[grade] = grades.get(grade, 0) + len(faults)
 
     lines.append("")
     lines.append(f"Slack in ps, with a limit of {args.tolerance} ps on every difference.")
+    lines.append("")
+    lines += [f"grade {grade}: {'FAIL' if count else 'PASS'}" for grade, count in grades.items()]
     if failed:
         lines += ["", "FAIL"] + failed
     else:

@@ -74,6 +74,16 @@ if {$step eq "committed"} {
 }
 read_sdc $sdc
 
+# the committed constraints fall back to the 1.0 GHz grade where the grade's variables are missing, so the core
+# period that the session holds is checked against the grade's
+if {$step eq "committed" && $mode eq "func"} {
+  set grade_period $::env(HANDOFF_CORE_PERIOD)
+  set held_period [get_property [get_clocks core_clk] period]
+  if {abs($held_period - $grade_period) > 0.5} {
+    error "handoff: core_clk has a period of $held_period ps with $sdc, and the grade's is $grade_period ps"
+  }
+}
+
 # a port load set after the wires is timed wrongly until they are read again
 read_spef $spef
 foreach clock [all_clocks] {
