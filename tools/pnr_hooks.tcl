@@ -6,9 +6,9 @@ proc use_extraction_rules {rules_file} {
 
 # timing repair on the routed database, extracting and rerouting between rounds
 # misses_only leaves the ends that meet the hold margin without padding
-proc repair_routed {rules_file route_time_limit {hold_margin 5} {misses_only 0}} {
+proc repair_routed {rules_file route_time_limit {hold_margin 5} {misses_only 0} {setup_margin 0}} {
   set hold_args [expr {$misses_only ? {-hold_missed_only} : {}}]
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -hold_args $hold_args \
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -hold_args $hold_args \
     -extract_args [list -ext_model_file $rules_file] \
     -route_args [list -droute_time_limit $route_time_limit]
 }
