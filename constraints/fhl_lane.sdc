@@ -79,9 +79,8 @@ proc port_budget {pattern input_delay output_delay} {
 # extracted parasitics at both levels (plan, section Port budgets): the worst
 # time that the top took outside any of the eight lanes, plus 10 ps, rounded
 # up to 10 ps
-# 1,200 MHz grade: first set, from the same flat timing of release 1.2, with
-# the top's MAC and capture port delays 67 and 92 ps shorter (plan, section
-# Speed grade of 1,200 MHz)
+# 1,200 MHz grade: second set, from flat timing of the grade's first complete
+# layouts, in the same way (plan, section Speed grade of 1,200 MHz)
 #                      group  input  output
 set budgets [dict create \
   1000 {mac_*  560  490
@@ -89,11 +88,11 @@ set budgets [dict create \
         hub_*  320  160
         sym_*  240  240
         cap_*  710  640} \
-  833  {mac_*  430  420
-        iq_*   170  400
-        hub_*  180  70
-        sym_*  170  170
-        cap_*  610  530}]
+  833  {mac_*  460  430
+        iq_*   260  450
+        hub_*  210  50
+        sym_*  190  190
+        cap_*  610  550}]
 
 # the layout serves both grades, so the flow reads LANE_BUDGETS=both at 833 ps: each group keeps the time inside
 # the lane of whichever grade leaves less, which is the 1.0 GHz grade's for the IQ outputs alone

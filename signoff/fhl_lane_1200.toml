@@ -46,43 +46,43 @@ reason = "core reset, asserted asynchronously and released by the lane's two-sta
 # the entry for every port is the loosest of the groups' budgets, since a named entry can only tighten it
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.170]
-output_ns = [0.0, 0.070]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.050]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "mac_*"
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.430]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "iq_*"
-input_ns = [0.0, 0.170]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.260]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "hub_*"
-input_ns = [0.0, 0.180]
-output_ns = [0.0, 0.070]
+input_ns = [0.0, 0.210]
+output_ns = [0.0, 0.050]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "sym_*"
-input_ns = [0.0, 0.170]
-output_ns = [0.0, 0.170]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.190]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cap_*"
 input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

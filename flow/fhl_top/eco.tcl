@@ -12,8 +12,10 @@ use_extraction_rules $rules_file
 
 # misses on extracted parasitics, each mode at SS and FF
 # hold under the lane's margin of 5 ps counts as a miss, since the extraction of the routed top reads some port paths
-# up to 7 ps lower than global routes did
+# up to 7 ps lower than global routes did. Setup under 15 ps counts too, since flat timing of the array read a top
+# output path 8.7 ps lower than this extraction did.
 set ::parasitics [list extract_parasitics -ext_model_file $rules_file -exact -for_timing]
+set setup_margin 15
 set misses {}
 set repair_modes {}
 foreach mode {func shift} {
@@ -23,7 +25,7 @@ foreach mode {func shift} {
     "hold FF" [worst_slack -min -scene fast] "slew" [sta::max_slew_violation_count] \
     "capacitance" [sta::max_capacitance_violation_count] "fanout" [sta::max_fanout_violation_count]]
   dict for {name value} $figures {
-    set limit [dict get {"setup SS" 0 "hold SS" 5 "hold FF" 5 slew 0 capacitance 0 fanout 0} $name]
+    set limit [dict get [list "setup SS" $setup_margin "hold SS" 5 "hold FF" 5 slew 0 capacitance 0 fanout 0] $name]
     if {($name in {slew capacitance fanout} && $value > $limit) || ($name ni {slew capacitance fanout} && $value < $limit)} {
       lappend misses "$mode $name $value"
       if {$mode ni $repair_modes} {
@@ -65,7 +67,7 @@ foreach mode $repair_modes {
   unset_dont_use $hold_cells
   set ::parasitics {estimate_parasitics -global_routing}
   load_constraints $mode
-  repair_routed $rules_file $route_time_limit $hold_margin 1
+  repair_routed $rules_file $route_time_limit $hold_margin 1 $setup_margin
   set_dont_use $hold_cells
 }
 foreach inst $kept {

@@ -95,6 +95,42 @@ for {set n 0} {$n < 8} {incr n} {
 }
 add_region hub [list [list [lindex $iq_spans 7] $strip_bottom [lindex $iq_spans 8] $split]] {u_reg_hub.* u_sym_timer.*}
 
+# station control registers
+# each output station's in_ready drives its lane's iq_out_ready pin, and each station's valid or ready towards a top
+# port drives that port, and little else in the station, so each stands at its pin through the timing-driven
+# placement. Drawn by the station's data, lane 7's stood over 200 um from their pins.
+set control_reach [expr {round(4.0 * $dbu)}]
+proc port_span {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [$box xMin] [$box xMax]]
+}
+for {set n 0} {$n < 8} {incr n} {
+  set controls [list \
+    u_iq_out_station$n.in_ready [pin_span [lindex $lanes $n] iq_out_ready] \
+    u_iq_out_station$n.out_valid [port_span iq_out_valid\[$n\]] \
+    u_iq_in_station$n.in_ready [port_span iq_in_ready\[$n\]]]
+  foreach {prefix span} $controls {
+    lassign $span low high
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match $prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend cells $inst
+      }
+    }
+    if {[llength $cells] != 1} {
+      error "[llength $cells] registers match $prefix"
+    }
+    set name [string map {u_iq_ {} . _} $prefix]_lane$n
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$low - $control_reach}] $strip_bottom [expr {$high + $control_reach}] $split
+    set group [odb::dbGroup_create $region $name]
+    set inst [lindex $cells 0]
+    [$inst getGroup] removeInst $inst
+    $group addInst $inst
+  }
+}
+
 # the synthesized netlist names registers alone, so a gate joins the region of the cells that it meets when they
 # all belong to one region, pass by pass along its logic cone; wide nets (clocks, resets, enables) are not followed
 proc absorb_gates {passes widest} {
@@ -273,13 +309,15 @@ puts "place: core reset trunk of [llength $reset_cells] buffers"
 estimate_parasitics -placement
 buffer_ports
 
-# capture ends
+# capture and MAC ports
 # the capture ports' buffers stand at their pins on the west and east edges, where u_lane0's input and u_lane7's
-# output limit the array, so they take the strong buffer that drives the external load or the wire to the lane pin
+# output limit the array, so they take the strong buffer that drives the external load or the wire to the lane pin.
+# The MAC outputs' buffers drive the external load straight above their lane pins, and take the same cell, since a
+# BUFx2 left the top 81 ps of a lane's MAC output budget where the 1.0 GHz budget table allows 80.
 set capture_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set resized 0
 foreach bterm [$block getBTerms] {
-  if {![string match cap_* [$bterm getName]]} {
+  if {![string match cap_* [$bterm getName]] && !([string match mac_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT")} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
@@ -290,7 +328,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "place: $resized capture port buffers resized"
+puts "place: $resized capture and MAC output port buffers resized"
 
 # scan_en and test_mode are held by case analysis in either mode, so port buffering and repair leave their nets alone
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
