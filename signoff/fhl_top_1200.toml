@@ -27,6 +27,8 @@ name = "fhl_lane"
 lef = "$build/fhl_lane/views/fhl_lane.lef"
 gds = "$build/fhl_lane/final.gds"
 lib = { slow = "$build/fhl_lane/views/fhl_lane_ss.lib", typical = "$build/fhl_lane/views/fhl_lane_tt.lib", fast = "$build/fhl_lane/views/fhl_lane_ff.lib" }
+# the lane's whole run at this grade
+report = "$build/signoff/fhl_lane_1200/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

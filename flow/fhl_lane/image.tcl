@@ -7,4 +7,4 @@ foreach file [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} $::env(IMAGE_FILE)
