@@ -17,6 +17,15 @@ GRADE_VARS_both := $(GRADE_VARS_1200) LANE_BUDGETS=both
 GRADE_ENV = $(or $(GRADE_VARS_$(GRADE)),$(error GRADE must be both, 1000 or 1200, not $(GRADE)))
 BUILD_ROOT ?= build
 
+# a build folder holds the layouts of one grade, since the stages rerun when their files change and not their
+# variables
+GRADE_FILE := $(BUILD_ROOT)/grade
+$(GRADE_FILE): FORCE
+	@mkdir -p $(@D)
+	@if [ -f $@ ] && [ "$$(cat $@)" != "$(GRADE)" ]; then \
+	  echo "$(BUILD_ROOT) holds layouts of GRADE=$$(cat $@), not $(GRADE): give another BUILD_ROOT"; exit 1; fi
+	@test -f $@ || echo "$(GRADE)" > $@
+
 LANE := fhl_lane
 LANE_BUILD := $(BUILD_ROOT)/$(LANE)
 LANE_REPORTS := $(LANE_BUILD)/reports
@@ -59,7 +68,7 @@ define run_stage
 endef
 
 # synthesis
-$(LANE_BUILD)/synth.sum: FORCE
+$(LANE_BUILD)/synth.sum: FORCE | $(GRADE_FILE)
 	$(call content_sum,$(LANE_RTL) $(LANE_SDC) $(LANE_FLOW)/setup.tcl tools/synth.tcl)
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.sum
@@ -208,7 +217,7 @@ $(LANE_ABSTRACT)/$(LANE)_%_clock.txt: $(LANE_ABSTRACT)/$(LANE)_%.lib
 	@test -s $@ || { echo "$(LANE): $@ was not written with its abstract"; exit 1; }
 
 # synthesis with the lane as a hardened block
-$(TOP_BUILD)/synth.sum: $(TOP_LANE_FILES) FORCE
+$(TOP_BUILD)/synth.sum: $(TOP_LANE_FILES) FORCE | $(GRADE_FILE)
 	$(call content_sum,$(TOP_RTL) $(TOP_SDC) $(TOP_FLOW)/setup.tcl tools/synth_top.tcl $(TOP_LANE_FILES))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
