@@ -1,40 +1,40 @@
 name,figure,value
 fhl_lane,bench_cap_latency_cycles,8
-fhl_lane,bench_cycles,18104
+fhl_lane,bench_cycles,18392
 fhl_lane,bench_dl_latency_cycles,6
 fhl_lane,bench_dl_prb_per_kcycle,500
 fhl_lane,bench_ul_prb_per_kcycle,546
-fhl_lane,cell_area_um2,5825.75
-fhl_lane,core_area_um2,32597.5
-fhl_lane,die_area_um2,33401.6
+fhl_lane,cell_area_um2,5954.98
+fhl_lane,core_area_um2,32658.4
+fhl_lane,die_area_um2,33463.1
 fhl_lane,excepted_endpoints,8
 fhl_lane,exceptions,4
-fhl_lane,hold_slack_ns,0.007603
+fhl_lane,hold_slack_ns,0.007514
 fhl_lane,max_delays_ns,1
 fhl_lane,period_ns,1
-fhl_lane,power_mw,63.547
-fhl_lane,setup_slack_ns,0.038622
-fhl_lane,synth_cells,29517
-fhl_lane,timed_endpoints,40244
-fhl_lane,wire_length_um,412580
-fhl_lane_eco1,bench_cap_latency_cycles,8
-fhl_lane_eco1,bench_cycles,18392
-fhl_lane_eco1,bench_dl_latency_cycles,6
-fhl_lane_eco1,bench_dl_prb_per_kcycle,500
-fhl_lane_eco1,bench_ul_prb_per_kcycle,546
-fhl_lane_eco1,cell_area_um2,5851.71
-fhl_lane_eco1,core_area_um2,32597.5
-fhl_lane_eco1,die_area_um2,33401.6
-fhl_lane_eco1,excepted_endpoints,8
-fhl_lane_eco1,exceptions,4
-fhl_lane_eco1,hold_slack_ns,0.005921
-fhl_lane_eco1,max_delays_ns,1
-fhl_lane_eco1,period_ns,1
-fhl_lane_eco1,power_mw,63.5777
-fhl_lane_eco1,setup_slack_ns,0.032136
-fhl_lane_eco1,synth_cells,29320
-fhl_lane_eco1,timed_endpoints,40372
-fhl_lane_eco1,wire_length_um,415175
+fhl_lane,power_mw,63.9584
+fhl_lane,setup_slack_ns,0.075
+fhl_lane,synth_cells,29892
+fhl_lane,timed_endpoints,40372
+fhl_lane,wire_length_um,436902
+fhl_lane_1200,bench_cap_latency_cycles,8
+fhl_lane_1200,bench_cycles,20010
+fhl_lane_1200,bench_dl_latency_cycles,6
+fhl_lane_1200,bench_dl_prb_per_kcycle,500
+fhl_lane_1200,bench_ul_prb_per_kcycle,544
+fhl_lane_1200,cell_area_um2,5954.98
+fhl_lane_1200,core_area_um2,32658.4
+fhl_lane_1200,die_area_um2,33463.1
+fhl_lane_1200,excepted_endpoints,8
+fhl_lane_1200,exceptions,4
+fhl_lane_1200,hold_slack_ns,0.007514
+fhl_lane_1200,max_delays_ns,0.833
+fhl_lane_1200,period_ns,0.833
+fhl_lane_1200,power_mw,76.2333
+fhl_lane_1200,setup_slack_ns,0.008
+fhl_lane_1200,synth_cells,29892
+fhl_lane_1200,timed_endpoints,40372
+fhl_lane_1200,wire_length_um,436902
 fhl_top,bench_cap_latency_cycles,8
 fhl_top,bench_cycles,18104
 fhl_top,bench_dl_latency_cycles,6
@@ -53,21 +53,3 @@ fhl_top,setup_slack_ns,0.057695
 fhl_top,synth_cells,23733
 fhl_top,timed_endpoints,51081
 fhl_top,wire_length_um,422206
-fhl_top_eco1,bench_cap_latency_cycles,8
-fhl_top_eco1,bench_cycles,18392
-fhl_top_eco1,bench_dl_latency_cycles,6
-fhl_top_eco1,bench_dl_prb_per_kcycle,500
-fhl_top_eco1,bench_ul_prb_per_kcycle,546
-fhl_top_eco1,cell_area_um2,5635.65
-fhl_top_eco1,core_area_um2,321896
-fhl_top_eco1,die_area_um2,326361
-fhl_top_eco1,excepted_endpoints,438
-fhl_top_eco1,exceptions,8
-fhl_top_eco1,hold_slack_ns,0.00528
-fhl_top_eco1,max_delays_ns,1
-fhl_top_eco1,period_ns,1
-fhl_top_eco1,power_mw,527.565
-fhl_top_eco1,setup_slack_ns,0.057695
-fhl_top_eco1,synth_cells,23733
-fhl_top_eco1,timed_endpoints,51081
-fhl_top_eco1,wire_length_um,422236
