@@ -45,6 +45,17 @@ def cell_share(rows, path, checks):
                                                     f"{100 * share:.1f}% (at most {100 * SLVT_LIMIT:.0f}%)")
 
 
+def output_buffers(rows, path, checks):
+    found = [row for row in rows if row[0] == "outputs"]
+    if len(found) != 1:
+        checks.check(False, f"{path}: no count of the capture and MAC output buffers")
+        return
+    _, design, outputs, strong, *weak = found[0]
+    outputs, strong = int(outputs), int(strong)
+    checks.check(outputs > 0 and strong == outputs, f"{design}: {strong} of {outputs} capture and MAC outputs driven "
+                                                    f"by a BUFx6f" + (f", not {' '.join(weak)}" if weak else ""))
+
+
 def name_clashes(rows, path, checks):
     found = [row for row in rows if row[0] == "names"]
     if len(found) != 1 or len(found[0]) < 3 or not found[0][2].isdigit():
@@ -140,6 +151,7 @@ def main():
     lane_rows = read_rows(args.lane_layout, checks)
     top_rows = read_rows(args.top_layout, checks)
     lane_row(top_rows, args.top_layout, lanes, checks)
+    output_buffers(top_rows, args.top_layout, checks)
     cell_share(lane_rows, args.lane_layout, checks)
     cell_share(top_rows, args.top_layout, checks)
     name_clashes(lane_rows, args.lane_layout, checks)

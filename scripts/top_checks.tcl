@@ -45,6 +45,29 @@ if {[info exists ::env(CHECK_LANE)]} {
       puts $stream [join [list lane [$inst getName] [$inst getOrient] {*}$corners] \t]
     }
   }
+  # the buffers of the capture and MAC outputs, which the top's placement makes strong and keeps so
+  set outputs 0
+  set strong 0
+  set weak {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(cap|mac)_} [$bterm getName]]} {
+      continue
+    }
+    incr outputs
+    set driver {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [string match BUFx6f_* [$driver getName]]} {
+      incr strong
+    } else {
+      lappend weak [$bterm getName]
+    }
+  }
+  puts $stream [join [list outputs [$block getName] $outputs $strong {*}[lrange $weak 0 9]] \t]
+
   set lanes [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $lanes]
   foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
     set low [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
