@@ -11,7 +11,9 @@ specification change and the ECO plan of release 1.2, worked on the patched
 RTL and on a trial of the lane's change. R37 to R39 came from a review of
 the 1,200 MHz grade's plan, R40 to R44 from a review of the testbench
 change that followed, worked by hand at both core periods and on trial
-builds of the bench, and R45 to R49 from a second review of the answers. The fixes
+builds of the bench, and R45 to R49 from a second review of the answers. R50
+to R57 came from a review of the constraints and placement changes of the
+release 2.0 layouts, worked at both core periods on lane-r9 in top-r12. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
 selects them (``+test=NAME``). All twelve runs pass on the RTL of run
@@ -545,3 +547,69 @@ lane-r7 and top-r10.
        three bad patches wrong (one that changes a comment, two real faults
        with wrong lines).
      - ``make bench-faults-bad`` in CI.
+   * - R50
+     - The capture and MAC outputs were swapped to BUFx6f before repair,
+       which sized them again: none of the 1,353 in top-r12 was a BUFx6f,
+       against the plan and the integration notes.
+     - medium
+     - The swapped buffers are kept from repair (top-r13).
+     - Top checks: every capture and MAC output driven by a BUFx6f (fails
+       on top-r12 with 0 of 1,353).
+   * - R51
+     - The four-state run behind the func-mode exception on the scan pins
+       never enabled a lane, so downlink, uplink and C-plane stayed idle,
+       there was no structural check of the scan nets, and the failing run
+       was not among the project's checks.
+     - medium
+     - The four-state benches enable the lanes and carry traffic, a
+       structural check follows every ``scan_in``, SI, ``scan_en`` and
+       ``scan_out`` net of the final netlists, and both failing runs are
+       among the project's checks.
+     - ``make xprop-check``, ``scan-structure`` and their failing runs.
+   * - R52
+     - Recovery and removal at the lanes' reset synchronizers are seen only
+       in flat timing, since the lane's views carry a setup arc alone on
+       ``rst_n`` and the trunk is kept from repair.
+     - medium
+     - None in the layout. Flat timing times both, and read recovery
+       +303.4 ps at SS and removal +9.6 ps at FF at 0.833 ns on top-r12.
+     - Flat timing at both grades.
+   * - R53
+     - The plan still gave the first 1,200 MHz budget set where the
+       constraints held the second.
+     - medium
+     - The plan gives both sets and the time the top took.
+     - Review of the constraints at 833 ps against the plan's table.
+   * - R54
+     - The lane bounds ``rst_n`` by one core period from its pin, while the
+       top tolerates about 330 ps there. A lane with 337 ps inside passed its
+       own check and failed the top by 57.5 ps (trial c).
+     - medium
+     - The synchronizer stands at the pin (25.8 ps inside). The lane's bound
+       is unchanged in this release, and the top's sign-off and flat timing
+       catch a regression.
+     - Sign-off of both tops; flat timing.
+   * - R55
+     - The reset's assertion is not timed. The trunk takes 387.6 ps at SS to
+       ``u_lane7``, ahead of the lane synchronizer's clear, so the first
+       edge after ``rst_n`` falls holds only for a fall well ahead of that
+       edge.
+     - low
+     - Listed open. The specification's reset window is unchanged.
+     - None.
+   * - R56
+     - The two budget sets come from different layouts of the top, so the
+       strip's groups get different time at the two grades, and the
+       envelope's IQ outputs rest on release 1.2's figure.
+     - low
+     - The 1.0 GHz set stays as released, and both budget tables pass on
+       the 2.0 layouts.
+     - Budget tables at both grades.
+   * - R57
+     - Comments said the scan pins are held still where the specification
+       lets ``scan_in`` change, a change of ``GRADE`` in one build folder did
+       not rebuild, and the plan and README gave a few figures loosely.
+     - low
+     - Comments and plan corrected. A build folder records its grade and
+       refuses another.
+     - ``make GRADE=1200`` in a folder built with ``GRADE=both`` stops.

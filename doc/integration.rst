@@ -320,12 +320,11 @@ to their budget, 17.4 ps inside it.
 Speed grade of 1,200 MHz
 ------------------------
 
-Release 2.0 will sign off the same block at a second grade, ``core_clk`` at
-1,200 MHz (0.833 ns), beside 1.0 GHz. No layout of that release exists yet,
-and the figures in these notes are those of release 1.2 at 1.0 GHz. At the
-faster grade the chip around the array must deliver and take the core-clock
-streams within the same share of the period as at 1.0 GHz. A chip whose
-neighbours cannot meet these delays runs the array at 1.0 GHz.
+Release 2.0 signs off one layout of the block at two grades, ``core_clk`` at
+1.0 GHz and at 1,200 MHz (0.833 ns). At the faster grade the chip around the
+array must deliver and take the core-clock streams within the same share of
+the period as at 1.0 GHz. A chip whose neighbours cannot meet these delays
+runs the array at 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +345,22 @@ neighbours cannot meet these delays runs the array at 1.0 GHz.
      - 2.0 ns on ``ctrl_clk``
      - 2.0 ns on ``ctrl_clk``
 
-The minimum delays stay at 0, and the driver and load are the same.
+The minimum delays stay at 0, and the driver and load are the same at both
+grades. The hand-off set gives the stand-alone constraints of each grade.
+
+The block keeps its outline, pins and pin order. What changed at its ports
+is the following:
+
+- Each capture port and each MAC output is buffered by a BUFx6f at its pin,
+  where release 1.2 had a BUFx2.
+- In func mode the scan pins have no setup check. ``scan_in`` has no effect
+  on any register while ``scan_en`` is low, and ``scan_out`` has no defined
+  value in mission mode (Interfaces of the lane array, Scan). The chip may
+  leave ``scan_in`` at any value there and must not use ``scan_out``. Shift
+  is timed as before, at both grades.
+- The core reset reaches each lane through a trunk of strong buffers, and
+  each lane's reset synchronizer stands at its ``rst_n`` pin. The reset's
+  own behaviour at the ports is unchanged.
 
 Minimum external delay and hold
 -------------------------------

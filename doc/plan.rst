@@ -1079,67 +1079,113 @@ chip whose neighbours cannot meet the grade's delays runs the array at
 1.0 GHz.
 
 The lane has a second budget set for the grade, set once before hardening
-and once more from flat timing. The first set starts from the time that the
-top took outside any lane in flat timing of release 1.2. The grade shortens
-the external delays of the MAC and capture ports by 67 and 92 ps and leaves
-the strip's registers and wires as they are, so those groups lose that much
-and the IQ, hub and strobe groups, which run between lane and strip
-registers, keep the time the top took. Each budget then gets 10 ps and is
-rounded up to 10 ps, as the 1.0 GHz set did.
+and once more from flat timing. The first set started from the time that the
+top took outside any lane in flat timing of release 1.2, less the 67 and
+92 ps by which the grade shortens the MAC and capture delays, plus 10 ps and
+rounded up to 10 ps, as the 1.0 GHz set was made. The second set comes in the
+same way from flat timing at 0.833 ns of the grade's first complete layouts,
+lane-r8 and top-r11 (run record Release 2.0 layouts): the time that the top took
+outside the worst of the eight lanes, which is the budget less the smallest
+difference of the budget table, plus 10 ps, rounded up to 10 ps.
 
 .. list-table:: Lane budgets, 1,200 MHz grade (ps)
    :header-rows: 1
 
    * - ports
-     - time the top took at 1.0 GHz, worst lane
-     - change of the top's delay
-     - budget, 1,200 MHz
-     - budget, 1.0 GHz
+     - first set
+     - time the top took, worst lane
+     - second set
+     - 1.0 GHz set
    * - ``mac_*`` in, out
-     - 479.6 (``u_lane6``), 472.6 (``u_lane6``)
-     - -67
      - 430, 420
+     - 440.3 (``u_lane5``), 414.3 (``u_lane6``)
+     - 460, 430
      - 560, 490
    * - ``iq_*`` in, out
-     - 150.5 (``u_lane7``), 381.3 (``u_lane7``)
-     - 0
      - 170, 400
+     - 242.2 (``u_lane7``), 436.5 (``u_lane7``)
+     - 260, 450
      - 200, 640
    * - ``hub_*`` in, out
-     - 160.2 (``u_lane2``), 53.7 (``u_lane0``)
-     - 0
      - 180, 70
+     - 191.7 (``u_lane0``), 34.1 (``u_lane0``)
+     - 210, 50
      - 320, 160
    * - ``sym_*`` in
-     - 158.0 (``u_lane7``)
-     - 0
      - 170
+     - 170.2 (``u_lane7``)
+     - 190
      - 240
    * - ``cap_*`` in, out
-     - 685.9 (``u_lane0``), 603.2 (``u_lane7``)
-     - -92
      - 610, 530
+     - 594.8 (``u_lane0``), 531.0 (``u_lane7``)
+     - 610, 550
      - 710, 640
 
 The capture budgets leave 833 - 610 - 30 = 193 ps from the west pin to the
-capture register and 273 ps from the register to the east pin. The trial at
-0.833 ns (``runs/trial-1200.rst``) met both at global route with this set
-(+6.7 and +9.1 ps in the lane, +21.3 and +19.5 ps at the array's ends) and
-left three classes of the top short: the IQ ready input through its hold
-cells (-53.7 ps), and the scan pins in func mode (-103.7 and -90.9 ps). The
-capture register, its port buffers and the top's paths from the west and
-east edges are placed for the capture ends first, since skew on the capture
-register only moves slack between the two ends.
+capture register and 833 - 550 - 30 = 253 ps from the register to the east
+pin. The IQ inputs of ``u_lane7`` took 242 ps, 72 ps over their budget,
+because that lane's output station had placed its ``in_ready`` register
+209 um from the lane pin. The top now places that register at its pin, but
+the budget keeps what the first layout took, and the lane still meets it with
+about 170 ps to spare.
+
+One layout of each level serves both grades. The top's 1,200 MHz
+constraints contain its 1.0 GHz ones: the period, the bound on the hub
+crossing and the resets, and every port's time inside the block are shorter,
+and the hold checks are the same. The lane's two budget sets do not contain
+each other, since the IQ outputs keep 1000 - 640 - 30 = 330 ps inside the
+lane at 1.0 GHz and 833 - 450 - 30 = 353 ps at 1,200 MHz. The flow therefore
+times the lane at 0.833 ns with each group at whichever grade's budget
+leaves less time inside the lane (``GRADE=both``, the Makefile's default):
+the 1,200 MHz budget for every group except the IQ outputs, which get
+640 - 167 = 473 ps. Sign-off and the project's checks time the one layout at
+each grade with that grade's own set.
+
+The grade's limiting paths are placed for it:
+
+- The capture register stands in the column between the two halves of the
+  macro row, level with its pins, held there by a region through the
+  timing-driven placement. The wire in from the west edge then gives most of
+  the hold time that ``cap_in`` needs at FF, where delay cells would cost
+  about 2.5 times as much setup at SS, and the bus crosses each half once.
+- The lane's reset synchronizer stands at its ``rst_n`` pin. Placed by its
+  fan-out it had stood up to 300 um away, and its 337 ps inside the lane
+  left the top's reset path 57 ps short.
+- At the top, the core reset runs from its synchronizer along the strip to
+  the west and the east through BUFx12f buffers, one at each lane's
+  ``rst_n`` pin and a repeater every 120 um, which repair leaves alone.
+- Each capture and MAC output is driven by a BUFx6f at its pin, which repair
+  keeps. Left to repair, the buffers ended as BUFx2 and BUFx3.
+- ``iq_out_ready`` reaches the 190 data registers of its output station
+  through a chain of fan-out buffers, and the registers at the head of the
+  chain need hold delay where those at its tail need none. The nets from
+  each port to its first fan-out are kept from every repair after the clock
+  tree, so the hold delay goes only on the branches whose registers miss
+  hold. On the shared trunk, five hold cells had cost 153 ps of setup at SS.
+- Each output station's ``in_ready`` register stands at the lane's
+  ``iq_out_ready`` pin.
+- Four more pairs of M5 straps stand around the lane's clock pin, at half
+  the pitch, where the clock root and the SRAM clock source draw the largest
+  local current.
+
+In mission mode ``scan_en`` low selects every scan flop's functional input,
+so ``scan_in`` reaches no register whatever its value, and ``scan_out`` has no
+defined value (Interfaces of the lane array, Scan). The top's constraints therefore give the scan pins no setup check in
+func mode, keep their hold checks in both modes and time shift as before at
+both grades. The four-state check drives every ``scan_in`` bit unknown
+through mission mode on the top's netlist with the lane's netlist in all
+eight places and finds no register made unknown by it, and the same run with
+``scan_en`` high for one cycle fails. In the trial the func-mode scan paths
+were 103.7 ps (in) and 90.9 ps (out) short.
 
 Threshold voltage is the main lever: SLVT may take up to 32% of the cells,
-against 3.1% in the lane and 1.6% in the top at 1.0 GHz and 7.4% and 11.7%
-in the trial, at a cost in leakage and hold. The assumed SRAM power scales
-with the clock, to 3.6 mW for each 256x128 and 1.8 mW for each 256x64 macro
-(30.6 mW a lane). The static drop stays shared as 1% in the lane and 2% in
-the top. At the grade's power release 1.2's lane drops 1.14% on VDD at its
-clock root, where the SRAM clock source stands beside the root buffer, so
-the lane's grid is strengthened there within M1 to M6, or the two are kept
-apart. The top's drop (1.56% at 1.0 GHz) comes near its 2%.
+against 3.1% in the lane and 1.6% in the top at 1.0 GHz. The assumed SRAM
+power scales with the clock, to 3.6 mW for each 256x128 and 1.8 mW for each
+256x64 macro (30.6 mW a lane). The static drop stays shared as 1% in the lane
+and 2% in the top. Release 1.2's lane dropped 1.14% on VDD at its clock root
+at the grade's power, and the first lane with the denser M5 straps there
+dropped 0.81% (trial c).
 
 Targets
 -------
