@@ -1,23 +1,28 @@
 # full sign-off of both levels at both grades from a clean checkout
-# the lane runs whole first, since the top's levels check reads the lane's own run
+# the lanes run whole first, since each top's levels check reads its lane's own run
 # the releases rebuild from their tags (README, Releases)
 .PHONY: signoff signoff-lane signoff-top signoff-lane-1200 signoff-top-1200 project-checks
 
-SIGNOFF_FULL = $(SIGNOFF) run -j $(THREADS)
+SIGNOFF_FULL = $(SIGNOFF) run -j $(THREADS) --release
 
-signoff: signoff-lane signoff-top signoff-lane-1200 signoff-top-1200 project-checks
+# the layouts first, then each level's two grades side by side
+signoff:
+	$(MAKE) --no-print-directory finish-lane views-lane finish-top views-top
+	$(MAKE) --no-print-directory -j 2 signoff-lane signoff-lane-1200
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-top-1200
+	$(MAKE) --no-print-directory project-checks
 
 signoff-lane: finish-lane views-lane
 	$(SIGNOFF_FULL) signoff/$(LANE).toml
 
-signoff-top: signoff-lane finish-top
+signoff-top: finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP).toml
 
 # the same layouts under the 1,200 MHz grade's configurations
 signoff-lane-1200: finish-lane views-lane
 	$(SIGNOFF_FULL) signoff/$(LANE)_1200.toml
 
-signoff-top-1200: signoff-lane-1200 finish-top
+signoff-top-1200: finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP)_1200.toml
 
 # the project's own checks, each failing on a miss that signoff/pending does not list
