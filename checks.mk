@@ -3,7 +3,7 @@ include tools/sim.mk
 CHECKS_BUILD := build/checks
 CHECK_SEED ?= 1
 
-.PHONY: scan-check-lane scan-check-top xprop-check xprop-check-bad
+.PHONY: scan-check-lane scan-check-top scan-structure scan-structure-bad xprop-check xprop-check-bad
 
 # cell models
 # the kit's Verilog models are RVT only, so each flavor that the netlists use gets a renamed copy
@@ -35,6 +35,47 @@ scan-check-top: $(CELL_MODELS)
 	@$(call scan_env,scan_top) SCAN_NETLIST=$(TOP_NETLIST) SCAN_CHAINS=$(TOP_CHAINS) \
 	  SCAN_LANE_NETLIST=$(LANE_NETLIST) SCAN_LANE_CHAINS=$(LANE_CHAINS) \
 	  SCAN_HARNESS=tests/scan/top_dut.sv scripts/scan_shift.sh
+
+# scan nets of both final netlists, each chain against its report
+scan_structure = $(PYTHON_EXE) scripts/scan_structure.py
+SCAN_CELLS := $(KIT_CELL_MODELS) $(SRAM_MODELS)
+
+scan-structure:
+	@status=0; \
+	  $(scan_structure) $(LANE_NETLIST) --chains $(LANE_CHAINS) --cells $(SCAN_CELLS) || status=1; \
+	  $(scan_structure) $(TOP_NETLIST) --chains $(TOP_CHAINS) --cells $(SCAN_CELLS) $(LANE_NETLIST) || status=1; \
+	  exit $$status
+
+# the check on netlists that it must refuse: the small lane and top with one fault from each patch, and the lane's
+# final netlist with a gate on scan_in[0] and scan_en. each must fail with every message that it expects, and the
+# small netlists must pass unpatched.
+SCAN_STRUCTURE_CASES := tests/cases/scan_structure
+SCAN_STRUCTURE_BAD := $(wildcard $(SCAN_STRUCTURE_CASES)/bad/*.patch)
+SCAN_STRUCTURE_LEAK := AND2x2_ASAP7_75t_L scan_leak (.A(scan_in[0]), .B(scan_en), .Y());
+
+scan-structure-bad:
+	@out=$(CHECKS_BUILD)/scan_structure_bad; cases=$(SCAN_STRUCTURE_CASES); rm -rf $$out; mkdir -p $$out; \
+	  test -n "$(SCAN_STRUCTURE_BAD)" || { echo "scan-structure-bad: no bad patches"; exit 1; }; \
+	  $(scan_structure) $$cases/lane.v --chains $$cases/chains.txt --cells $(SCAN_CELLS) > $$out/lane.log && \
+	  $(scan_structure) $$cases/top.v --chains $$cases/top_chains.txt --cells $(SCAN_CELLS) $$cases/lane.v \
+	    > $$out/top.log || { cat $$out/*.log; echo "scan-structure-bad: the unpatched cases fail"; exit 1; }; \
+	  awk '/^endmodule/ { print " $(SCAN_STRUCTURE_LEAK)" } { print }' $(LANE_NETLIST) > $$out/fhl_lane.v || exit 1; \
+	  printf 'expect: %s\n' 'scan_in[0] reaches pin A of AND2x2_ASAP7_75t_L scan_leak on net scan_in[0]' \
+	    'scan_en reaches pin B of AND2x2_ASAP7_75t_L scan_leak on net scan_en' > $$out/fhl_lane.expect; \
+	  for faults in $(SCAN_STRUCTURE_BAD) $$out/fhl_lane.expect; do \
+	    name=$$(basename $$faults | sed 's/\.[a-z]*$$//'); \
+	    case $$faults in \
+	      *.patch) patch -s -o - $$(sed -n 's|^+++ b/||p' $$faults) < $$faults > $$out/$$name.v || exit 1;; \
+	    esac; \
+	    status=0; $(scan_structure) $$out/$$name.v --cells $(SCAN_CELLS) $$cases/lane.v > $$out/$$name.log || status=$$?; \
+	    test $$status -eq 1 || { cat $$out/$$name.log; echo "scan-structure-bad: $$name did not fail"; exit 1; }; \
+	    sed -n 's/^expect: //p' $$faults | while read -r message; do \
+	      grep -qF -- "$$message" $$out/$$name.log || \
+	        { echo "scan-structure-bad: $$name does not report: $$message"; exit 1; }; \
+	    done || exit 1; \
+	  done; \
+	  echo "scan-structure-bad: the check failed on $(words $(SCAN_STRUCTURE_BAD)) patched cases and on the lane with" \
+	    "a leak, each with the faults expected"
 
 # four-state runs from reset, of the array's RTL, of the lane's final netlist and of the top's final netlist with the
 # lane's in all eight places, each with scan_in unknown throughout mission mode

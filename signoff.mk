@@ -29,7 +29,7 @@ signoff-top-1200: finish-top
 # the checks across both levels run once at each grade; every check runs, and the target fails if any failed
 project-checks: finish-lane views-lane finish-top views-top
 	@failed=0; \
-	  $(MAKE) --no-print-directory -k check-floorplan-lane scan-check-lane scan-check-top xprop-check || failed=1; \
+	  $(MAKE) --no-print-directory -k check-floorplan-lane scan-check-lane scan-check-top xprop-check xprop-check-bad scan-structure scan-structure-bad || failed=1; \
 	  for grade in 1000 1200; do \
 	    echo "levels: grade $$grade"; \
 	    $(MAKE) --no-print-directory -k LEVELS_GRADE=$$grade flat-timing budget-table top-checks || failed=1; \

@@ -117,7 +117,8 @@ fi
 
 {
   [ -z "${XPROP_OPTIONS:-}" ] || cat "$XPROP_OPTIONS"
-  printf '%s\n' $XPROP_DESIGN ${XPROP_NETLISTS:-} tests/xprop/xprop_pkg.sv tests/xprop/lane_probe.sv
+  printf '%s\n' $XPROP_DESIGN ${XPROP_NETLISTS:-} model/fhl_model_pkg.sv tests/xprop/xprop_pkg.sv \
+    tests/xprop/lane_probe.sv tests/xprop/lane_traffic.sv
   [ -z "$registers" ] || printf '%s\n' tests/xprop/register_probe.sv "$registers"
   printf '%s\n' "$XPROP_BENCH"
 } > "$XPROP_OUT/files.f"

@@ -6,9 +6,8 @@ module lane_xprop_tb;
 
   localparam realtime CORE_PERIOD = 1.0;
   localparam realtime RESET_LENGTH = 16.0;
-  localparam int CHECK_CYCLES = 2000;
+  localparam int CHECK_CYCLES = 5000;
   localparam int ACK_TIMEOUT = 8;
-  localparam int SYMBOL_CYCLES = 200;
 
   reg core_clk = 1'b0;
   reg rst_n = 1'b1;
@@ -22,21 +21,27 @@ module lane_xprop_tb;
   wire [31:0] hub_rdata;
 
   reg         sym_strobe = 1'b0;
+  reg [7:0]   sym_frame = '0;
+  reg [3:0]   sym_subframe = '0;
+  reg [5:0]   sym_slot = '0;
   reg [3:0]   sym_symbol = '0;
 
-  reg         mac_tx_ready = 1'b0;
-  reg         mac_rx_valid = 1'b0;
-  reg [127:0] mac_rx_data = '0;
-  reg         mac_rx_last = 1'b0;
-  reg         iq_in_valid = 1'b0;
-  reg [191:0] iq_in_data = '0;
-  reg         iq_in_last = 1'b0;
-  reg         iq_out_ready = 1'b0;
-  reg         cap_in_valid = 1'b0;
-  wire        mac_tx_valid;
-  wire        mac_rx_ready;
-  wire        iq_in_ready;
-  wire        iq_out_valid;
+  reg          mac_tx_ready = 1'b0;
+  wire         mac_rx_valid;
+  wire [127:0] mac_rx_data;
+  wire         mac_rx_last;
+  wire [3:0]   mac_rx_empty;
+  wire         iq_in_valid;
+  wire [191:0] iq_in_data;
+  wire         iq_in_last;
+  reg          iq_out_ready = 1'b0;
+  reg          cap_in_valid = 1'b0;
+  reg [15:0]   cap_in_tag = '0;
+  reg [255:0]  cap_in_data = '0;
+  wire         mac_tx_valid;
+  wire         mac_rx_ready;
+  wire         iq_in_ready;
+  wire         iq_out_valid;
 
   // scan_in is unknown throughout, as mission mode allows (Interfaces of the lane array, Scan)
   fhl_lane u_dut (
@@ -55,7 +60,7 @@ module lane_xprop_tb;
     .mac_rx_ready  (mac_rx_ready),
     .mac_rx_data   (mac_rx_data),
     .mac_rx_last   (mac_rx_last),
-    .mac_rx_empty  (4'd0),
+    .mac_rx_empty  (mac_rx_empty),
     .mac_rx_error  (1'b0),
     .iq_in_valid   (iq_in_valid),
     .iq_in_ready   (iq_in_ready),
@@ -72,13 +77,13 @@ module lane_xprop_tb;
     .hub_ack       (hub_ack),
     .hub_rdata     (hub_rdata),
     .sym_strobe    (sym_strobe),
-    .sym_frame     (8'd0),
-    .sym_subframe  (4'd0),
-    .sym_slot      (6'd0),
+    .sym_frame     (sym_frame),
+    .sym_subframe  (sym_subframe),
+    .sym_slot      (sym_slot),
     .sym_symbol    (sym_symbol),
     .cap_in_valid  (cap_in_valid),
-    .cap_in_tag    (16'd0),
-    .cap_in_data   (256'd0),
+    .cap_in_tag    (cap_in_tag),
+    .cap_in_data   (cap_in_data),
     .cap_out_valid (),
     .cap_out_tag   (),
     .cap_out_data  ()
@@ -101,7 +106,7 @@ module lane_xprop_tb;
     .mac_rx_ready  (),
     .mac_rx_data   (mac_rx_data),
     .mac_rx_last   (mac_rx_last),
-    .mac_rx_empty  (4'd0),
+    .mac_rx_empty  (mac_rx_empty),
     .mac_rx_error  (1'b0),
     .iq_in_valid   (iq_in_valid),
     .iq_in_ready   (),
@@ -118,13 +123,13 @@ module lane_xprop_tb;
     .hub_ack       (),
     .hub_rdata     (),
     .sym_strobe    (sym_strobe),
-    .sym_frame     (8'd0),
-    .sym_subframe  (4'd0),
-    .sym_slot      (6'd0),
+    .sym_frame     (sym_frame),
+    .sym_subframe  (sym_subframe),
+    .sym_slot      (sym_slot),
     .sym_symbol    (sym_symbol),
     .cap_in_valid  (cap_in_valid),
-    .cap_in_tag    (16'd0),
-    .cap_in_data   (256'd0),
+    .cap_in_tag    (cap_in_tag),
+    .cap_in_data   (cap_in_data),
     .cap_out_valid (),
     .cap_out_tag   (),
     .cap_out_data  ()
@@ -154,32 +159,50 @@ module lane_xprop_tb;
     released = 1'b1;
   end
 
-  // random known traffic and a strobe every symbol once the section table is written
+  // known traffic once the lane is set up. a strobe starts every symbol with its number, sinks take beats at random,
+  // the capture bus carries random beats, and each strobe brings one downlink symbol and two uplink frames.
   bit traffic = 1'b0;
   int cycle = 0;
+  longint strobes = 0;
 
   always @(negedge core_clk) begin
-    mac_tx_ready <= $urandom_range(1, 0);
-    iq_out_ready <= $urandom_range(1, 0);
+    fhl_model_pkg::symbol_time_t time_fields;
+    mac_tx_ready <= $urandom_range(3, 0) != 0;
+    iq_out_ready <= $urandom_range(7, 0) != 0;
+    sym_strobe <= 1'b0;
     if (traffic) begin
       cycle <= cycle + 1;
-      sym_strobe <= cycle % SYMBOL_CYCLES == SYMBOL_CYCLES - 1;
-      if (sym_strobe) begin
-        sym_symbol <= sym_symbol == 4'd13 ? 4'd0 : sym_symbol + 4'd1;
+      if (cycle % SYMBOL_PERIOD == 0) begin
+        time_fields = fhl_model_pkg::symbol_time(strobes, SLOT_SETTING);
+        sym_strobe <= 1'b1;
+        sym_frame <= time_fields.frame;
+        sym_subframe <= time_fields.subframe;
+        sym_slot <= time_fields.slot;
+        sym_symbol <= time_fields.symbol;
+        strobes <= strobes + 1;
       end
       cap_in_valid <= $urandom_range(1, 0);
-      if (!mac_rx_valid || mac_rx_ready) begin
-        mac_rx_valid <= $urandom_range(1, 0);
-        mac_rx_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
-        mac_rx_last <= $urandom_range(7, 0) == 0;
-      end
-      if (!iq_in_valid || iq_in_ready) begin
-        iq_in_valid <= $urandom_range(1, 0);
-        iq_in_data <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
-        iq_in_last <= $urandom_range(31, 0) == 0;
+      cap_in_tag <= $urandom();
+      for (int part = 0; part < 8; part++) begin
+        cap_in_data[32 * part +: 32] <= $urandom();
       end
     end
   end
+
+  lane_traffic u_traffic (
+    .core_clk     (core_clk),
+    .enable       (traffic),
+    .sym_strobe   (sym_strobe),
+    .iq_in_valid  (iq_in_valid),
+    .iq_in_ready  (iq_in_ready),
+    .iq_in_data   (iq_in_data),
+    .iq_in_last   (iq_in_last),
+    .mac_rx_valid (mac_rx_valid),
+    .mac_rx_ready (mac_rx_ready),
+    .mac_rx_data  (mac_rx_data),
+    .mac_rx_last  (mac_rx_last),
+    .mac_rx_empty (mac_rx_empty)
+  );
 
   // beats transferred
   int mac_tx_beats = 0;
@@ -200,7 +223,8 @@ module lane_xprop_tb;
   int failures = 0;
   bit accesses_done = 1'b0;
 
-  task automatic access(input logic [9:0] address, input bit write, input logic [31:0] data);
+  task automatic access(input logic [9:0] address, input bit write, input logic [31:0] data,
+                        output logic [31:0] read_data);
     int waited = 0;
     @(negedge core_clk);
     hub_req = 1'b1;
@@ -220,18 +244,28 @@ module lane_xprop_tb;
       $display("xprop: access to lane offset 0x%03h returned %h", address, hub_rdata);
       failures++;
     end
+    read_data = hub_rdata;
   endtask
 
+  // section table, then the lane settings with LANE_CTRL last
   initial begin
+    logic [31:0] word;
+    logic [63:0] entry;
     wait (released);
-    access(10'h200, 1'b1, SECTION_ENTRY[31:0]);
-    access(10'h201, 1'b1, SECTION_ENTRY[63:32]);
+    for (int e = 0; e < SECTION_ENTRIES; e++) begin
+      entry = section_entry(e);
+      access(10'h200 + 2 * e, 1'b1, entry[31:0], word);
+      access(10'h201 + 2 * e, 1'b1, entry[63:32], word);
+    end
+    for (int i = 0; i < SETTINGS; i++) begin
+      access(SETTING_OFFSETS[i], 1'b1, setting_value(0, i), word);
+    end
     traffic = 1'b1;
     for (int offset = 10'h000; offset <= 10'h01D; offset++) begin
-      access(offset, 1'b0, 32'd0);
+      access(offset, 1'b0, 32'd0, word);
     end
-    access(10'h200, 1'b0, 32'd0);
-    access(10'h201, 1'b0, 32'd0);
+    access(10'h200, 1'b0, 32'd0, word);
+    access(10'h201, 1'b0, 32'd0, word);
     accesses_done = 1'b1;
   end
 
@@ -256,6 +290,14 @@ module lane_xprop_tb;
     if (!accesses_done) begin
       $display("xprop: register accesses still open after %0d cycles", CHECK_CYCLES);
       failures++;
+    end else if (unknowns > 0) begin
+      $display("xprop: counters not read, since the run has already failed");
+    end else begin
+      logic [31:0] counts [COUNTERS];
+      for (int i = 0; i < COUNTERS; i++) begin
+        access(COUNTER_OFFSETS[i], 1'b0, 32'd0, counts[i]);
+      end
+      failures += counter_failures("lane", counts);
     end
     $display("xprop: %0d of the samples are of registers known in %s, %0d unknown", register_samples,
              REFERENCE_COPY, register_unknowns);

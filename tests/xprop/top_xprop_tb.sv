@@ -8,9 +8,8 @@ module top_xprop_tb;
   localparam realtime CORE_PERIOD = 1.0;
   localparam realtime CTRL_PERIOD = 4.0;
   localparam realtime RESET_LENGTH = 16.0;
-  localparam int CHECK_CYCLES = 2000;
+  localparam int CHECK_CYCLES = 5000;
   localparam int ACK_TIMEOUT = 64;
-  localparam int SYMBOL_CYCLES = 200;
 
   reg core_clk = 1'b0;
   reg ctrl_clk = 1'b0;
@@ -28,18 +27,21 @@ module top_xprop_tb;
   wire [LANES-1:0]     mac_tx_valid;
   reg  [LANES-1:0]     mac_tx_ready = '0;
   wire [LANES-1:0]     mac_tx_last;
-  reg  [LANES-1:0]     mac_rx_valid = '0;
+  wire [LANES-1:0]     mac_rx_valid;
   wire [LANES-1:0]     mac_rx_ready;
-  reg  [LANES*128-1:0] mac_rx_data = '0;
-  reg  [LANES-1:0]     mac_rx_last = '0;
-  reg  [LANES-1:0]     iq_in_valid = '0;
+  wire [LANES*128-1:0] mac_rx_data;
+  wire [LANES-1:0]     mac_rx_last;
+  wire [LANES*4-1:0]   mac_rx_empty;
+  wire [LANES-1:0]     iq_in_valid;
   wire [LANES-1:0]     iq_in_ready;
-  reg  [LANES*192-1:0] iq_in_data = '0;
-  reg  [LANES-1:0]     iq_in_last = '0;
+  wire [LANES*192-1:0] iq_in_data;
+  wire [LANES-1:0]     iq_in_last;
   wire [LANES-1:0]     iq_out_valid;
   reg  [LANES-1:0]     iq_out_ready = '0;
   wire [LANES-1:0]     iq_out_last;
   reg                  cap_in_valid = 1'b0;
+  reg  [15:0]          cap_in_tag = '0;
+  reg  [255:0]         cap_in_data = '0;
   wire                 cap_out_valid;
 
   // scan_in is unknown throughout, as mission mode allows (Interfaces of the lane array, Scan)
@@ -67,7 +69,7 @@ module top_xprop_tb;
     .mac_rx_ready  (mac_rx_ready),
     .mac_rx_data   (mac_rx_data),
     .mac_rx_last   (mac_rx_last),
-    .mac_rx_empty  (32'd0),
+    .mac_rx_empty  (mac_rx_empty),
     .mac_rx_error  (8'd0),
     .iq_in_valid   (iq_in_valid),
     .iq_in_ready   (iq_in_ready),
@@ -78,8 +80,8 @@ module top_xprop_tb;
     .iq_out_data   (),
     .iq_out_last   (iq_out_last),
     .cap_in_valid  (cap_in_valid),
-    .cap_in_tag    (16'd0),
-    .cap_in_data   (256'd0),
+    .cap_in_tag    (cap_in_tag),
+    .cap_in_data   (cap_in_data),
     .cap_out_valid (cap_out_valid),
     .cap_out_tag   (),
     .cap_out_data  ()
@@ -110,7 +112,7 @@ module top_xprop_tb;
     .mac_rx_ready  (),
     .mac_rx_data   (mac_rx_data),
     .mac_rx_last   (mac_rx_last),
-    .mac_rx_empty  (32'd0),
+    .mac_rx_empty  (mac_rx_empty),
     .mac_rx_error  (8'd0),
     .iq_in_valid   (iq_in_valid),
     .iq_in_ready   (),
@@ -121,8 +123,8 @@ module top_xprop_tb;
     .iq_out_data   (),
     .iq_out_last   (),
     .cap_in_valid  (cap_in_valid),
-    .cap_in_tag    (16'd0),
-    .cap_in_data   (256'd0),
+    .cap_in_tag    (cap_in_tag),
+    .cap_in_data   (cap_in_data),
     .cap_out_valid (),
     .cap_out_tag   (),
     .cap_out_data  ()
@@ -194,27 +196,42 @@ module top_xprop_tb;
     end
   end
 
-  // random known traffic: sinks take beats at random, sources offer random beats once the section tables are written
+  // known traffic once the lanes are set up. sinks take beats at random, the capture bus carries random beats, and
+  // every lane gets one downlink symbol and two uplink frames at each strobe that the reference copy's lanes see.
   bit traffic = 1'b0;
+  wire sym_strobe = u_reference.u_lane0.sym_strobe;
 
   always @(negedge core_clk) begin
-    mac_tx_ready <= $urandom();
-    iq_out_ready <= $urandom();
+    for (int lane = 0; lane < LANES; lane++) begin
+      mac_tx_ready[lane] <= $urandom_range(3, 0) != 0;
+      iq_out_ready[lane] <= $urandom_range(7, 0) != 0;
+    end
     if (traffic) begin
       cap_in_valid <= $urandom_range(1, 0);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (!mac_rx_valid[lane] || mac_rx_ready[lane]) begin
-          mac_rx_valid[lane] <= $urandom_range(1, 0);
-          mac_rx_data[lane*128 +: 128] <= {$urandom(), $urandom(), $urandom(), $urandom()};
-          mac_rx_last[lane] <= $urandom_range(7, 0) == 0;
-        end
-        if (!iq_in_valid[lane] || iq_in_ready[lane]) begin
-          iq_in_valid[lane] <= $urandom_range(1, 0);
-          iq_in_data[lane*192 +: 192] <= {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
-          iq_in_last[lane] <= $urandom_range(31, 0) == 0;
-        end
+      cap_in_tag <= $urandom();
+      for (int part = 0; part < 8; part++) begin
+        cap_in_data[32 * part +: 32] <= $urandom();
       end
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_traffic
+    lane_traffic #(
+      .LANE(lane)
+    ) u_traffic (
+      .core_clk     (core_clk),
+      .enable       (traffic),
+      .sym_strobe   (sym_strobe),
+      .iq_in_valid  (iq_in_valid[lane]),
+      .iq_in_ready  (iq_in_ready[lane]),
+      .iq_in_data   (iq_in_data[lane*192 +: 192]),
+      .iq_in_last   (iq_in_last[lane]),
+      .mac_rx_valid (mac_rx_valid[lane]),
+      .mac_rx_ready (mac_rx_ready[lane]),
+      .mac_rx_data  (mac_rx_data[lane*128 +: 128]),
+      .mac_rx_last  (mac_rx_last[lane]),
+      .mac_rx_empty (mac_rx_empty[lane*4 +: 4])
+    );
   end
 
   // beats transferred
@@ -236,7 +253,8 @@ module top_xprop_tb;
   int failures = 0;
   bit accesses_done = 1'b0;
 
-  task automatic access(input logic [13:0] address, input bit write, input logic [31:0] data);
+  task automatic access(input logic [13:0] address, input bit write, input logic [31:0] data,
+                        output logic [31:0] read_data);
     int waited = 0;
     @(negedge ctrl_clk);
     reg_req = 1'b1;
@@ -254,24 +272,41 @@ module top_xprop_tb;
       $display("xprop: access to 0x%04h returned %h", address, reg_rdata);
       failures++;
     end
+    read_data = reg_rdata;
     reg_req = 1'b0;
   endtask
 
-  // section tables first, then the symbol timer, so that every lane sees strobes
+  function automatic logic [13:0] lane_address(int lane, int offset);
+    return 14'h2000 + 14'h0400 * lane + 14'(offset);
+  endfunction
+
+  // section tables, then the lane settings with LANE_CTRL last, then the symbol timer
+  realtime set_up_time;
+
   initial begin
+    logic [31:0] word;
+    logic [63:0] entry;
     wait (released);
     for (int lane = 0; lane < LANES; lane++) begin
-      access(14'h2200 + 14'h0400 * lane, 1'b1, SECTION_ENTRY[31:0]);
-      access(14'h2201 + 14'h0400 * lane, 1'b1, SECTION_ENTRY[63:32]);
+      for (int e = 0; e < SECTION_ENTRIES; e++) begin
+        entry = section_entry(e);
+        access(lane_address(lane, 10'h200 + 2 * e), 1'b1, entry[31:0], word);
+        access(lane_address(lane, 10'h201 + 2 * e), 1'b1, entry[63:32], word);
+      end
+      for (int i = 0; i < SETTINGS; i++) begin
+        access(lane_address(lane, SETTING_OFFSETS[i]), 1'b1, setting_value(lane, i), word);
+      end
     end
-    access(14'h0002, 1'b1, SYMBOL_CYCLES);
-    access(14'h0001, 1'b1, 32'd1);
+    access(14'h0003, 1'b1, SLOT_SETTING, word);
+    access(14'h0002, 1'b1, SYMBOL_PERIOD, word);
+    set_up_time = $realtime;
     traffic = 1'b1;
-    access(14'h0000, 1'b0, 32'd0);
-    access(14'h0004, 1'b0, 32'd0);
+    access(14'h0001, 1'b1, 32'd1, word);
+    access(14'h0000, 1'b0, 32'd0, word);
+    access(14'h0004, 1'b0, 32'd0, word);
     for (int lane = 0; lane < LANES; lane++) begin
-      access(14'h2000 + 14'h0400 * lane, 1'b0, 32'd0);
-      access(14'h2009 + 14'h0400 * lane, 1'b0, 32'd0);
+      access(lane_address(lane, 10'h000), 1'b0, 32'd0, word);
+      access(lane_address(lane, 10'h009), 1'b0, 32'd0, word);
     end
     accesses_done = 1'b1;
   end
@@ -292,11 +327,22 @@ module top_xprop_tb;
     wait (traffic);
     repeat (CHECK_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
+    $display("xprop: lanes set up by %0.3f ns", set_up_time);
     $display("xprop: beats transferred on mac_tx %0d, mac_rx %0d, iq_in %0d, iq_out %0d",
              mac_tx_beats, mac_rx_beats, iq_in_beats, iq_out_beats);
     if (!accesses_done) begin
       $display("xprop: register accesses still open after %0d cycles", CHECK_CYCLES);
       failures++;
+    end else if (unknowns > 0) begin
+      $display("xprop: counters not read, since the run has already failed");
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [31:0] counts [COUNTERS];
+        for (int i = 0; i < COUNTERS; i++) begin
+          access(lane_address(lane, COUNTER_OFFSETS[i]), 1'b0, 32'd0, counts[i]);
+        end
+        failures += counter_failures($sformatf("lane %0d", lane), counts);
+      end
     end
     $display("xprop: %0d of the samples are of registers known in %s, %0d unknown", register_samples,
              REFERENCE_COPY, register_unknowns);
