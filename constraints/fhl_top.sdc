@@ -96,8 +96,7 @@ port_budget $core_outside cap_* $cap_delay
 port_budget [at_mean_arrival $ctrl_clock] reg_* 2000
 
 # scan ports
-# in mission mode the tester holds the scan pins still, so they get a token 100 ps outside, and the wire to the
-# far lanes still counts against the core clock
+# in mission mode the scan pins get a token 100 ps outside, for their hold checks
 port_budget $core_outside scan_* [dict get {func 100 shift 2000} $mode]
 if {$mode eq "func"} {
   # scan_en low selects every scan flop's functional input, so scan_in reaches no register's state in mission

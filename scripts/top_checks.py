@@ -48,11 +48,11 @@ def cell_share(rows, path, checks):
 def output_buffers(rows, path, checks):
     found = [row for row in rows if row[0] == "outputs"]
     if len(found) != 1:
-        checks.check(False, f"{path}: no count of the capture and MAC output buffers")
+        checks.check(False, f"{path}: no count of the capture output buffers")
         return
     _, design, outputs, strong, *weak = found[0]
     outputs, strong = int(outputs), int(strong)
-    checks.check(outputs > 0 and strong == outputs, f"{design}: {strong} of {outputs} capture and MAC outputs driven "
+    checks.check(outputs > 0 and strong == outputs, f"{design}: {strong} of {outputs} capture outputs driven "
                                                     f"by a BUFx6f" + (f", not {' '.join(weak)}" if weak else ""))
 
 

@@ -45,12 +45,12 @@ if {[info exists ::env(CHECK_LANE)]} {
       puts $stream [join [list lane [$inst getName] [$inst getOrient] {*}$corners] \t]
     }
   }
-  # the buffers of the capture and MAC outputs, which the top's placement makes strong and keeps so
+  # the buffers of the capture outputs, which the top's placement makes strong and keeps so
   set outputs 0
   set strong 0
   set weak {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(cap|mac)_} [$bterm getName]]} {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match cap_* [$bterm getName]]} {
       continue
     }
     incr outputs

@@ -199,8 +199,9 @@ remove_regions *_lane*
 # core reset trunk
 # the synchronized core reset runs from its driver along the middle of the strip to the west and to the east,
 # through strong buffers one at each lane's rst_n pin, which drives that pin and the next stage, and repeaters
-# where a stage would run longer than the segment. Repair leaves the trunk as built.
-set reset_cell BUFx12f_ASAP7_75t_SL
+# where a stage would run longer than the segment. Repair leaves the trunk as built. Its cells are LVT, since with
+# the lanes' synchronizers at their pins recovery keeps about 300 ps at SS, and SLVT cells left removal at FF 4.8 ps.
+set reset_cell BUFx12f_ASAP7_75t_L
 set reset_segment 120.0
 set reset_y [expr {($strip_bottom + $split) / 2 / double($dbu)}]
 # placement may already have buffered the net, so each lane pin is traced back through buffers to the source
@@ -309,26 +310,157 @@ puts "place: core reset trunk of [llength $reset_cells] buffers"
 estimate_parasitics -placement
 buffer_ports
 
-# capture and MAC ports
-# the capture ports' buffers stand at their pins on the west and east edges, where u_lane0's input and u_lane7's
-# output limit the array, so they take the strong buffer that drives the external load or the wire to the lane pin.
-# The MAC outputs' buffers drive the external load straight above their lane pins, and take the same cell, since a
-# BUFx2 left the top 81 ps of a lane's MAC output budget where the 1.0 GHz budget table allows 80.
-set capture_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set resized 0
+# station enables
+# a station's 190 data registers load together, so one net, the enable, reaches a select pin of each register's
+# input mux. Repair built such fan-outs as chains of buffers, where the registers at the tail of the chain came up to
+# 360 ps after the lane pin and took 10 ps more than the lane's IQ output budget leaves the top. Each enable is
+# rebuilt as a tree: the root drives one BUFx6f for every 24 registers, in order along the strip, placed among them.
+proc enable_root {pins} {
+  set roots {}
+  foreach pin $pins {
+    set net [$pin getNet]
+    while {1} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    dict lappend roots [$net getName] $pin
+  }
+  set best {}
+  dict for {root members} $roots {
+    if {$best eq "" || [llength $members] > [llength [lindex $best 1]]} {
+      set best [list $root $members]
+    }
+  }
+  return $best
+}
+
+proc rebuild_enable {station group_size cell} {
+  set block [ord::get_db_block]
+  set select_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match $station.out_data* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set mux {}
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set mux [$iterm getInst]
+      }
+    }
+    if {$mux eq ""} {
+      error "$station: [$inst getName] has no driver"
+    }
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend select_pins $iterm
+      }
+    }
+  }
+  lassign [enable_root $select_pins] root_name leaves
+  if {[llength $leaves] < 100} {
+    error "$station: no net reaches its data registers' muxes, the widest reaches [llength $leaves]"
+  }
+  set root [$block findNet $root_name]
+
+  # the buffers between the root and the muxes go, and every mux hangs on the root
+  set old {}
+  foreach leaf $leaves {
+    set net [$leaf getNet]
+    while {$net ne $root} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      dict set old [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
+    $leaf disconnect
+    $leaf connect $root
+  }
+  # buffers left without a load go; those that serve other logic too stay
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $old] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      }
+    }
+  }
+
+  # one buffer for each run of registers along the strip
+  set ordered [lsort -integer -index 0 [lmap leaf $leaves { list [lindex [[$leaf getInst] getLocation] 0] $leaf }]]
+  set buffers {}
+  for {set start 0} {$start < [llength $ordered]} {incr start $group_size} {
+    set group [lmap entry [lrange $ordered $start [expr {$start + $group_size - 1}]] { lindex $entry 1 }]
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $group {
+      lassign [[$leaf getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    set unit [$block getDbUnitsPerMicron]
+    set names [lmap leaf $group { string cat [[$leaf getInst] getName] / [[$leaf getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] \
+      -location [list [expr {$sum_x / $count / double($unit)}] [expr {$sum_y / $count / double($unit)}]] \
+      -buffer_name ${station}_enable -net_name ${station}_enable]
+    if {[catch {get_full_name $buffer} name]} {
+      set name [$buffer getName]
+    }
+    lappend buffers $name
+  }
+  set_dont_touch $buffers
+  return [list $root_name [llength $leaves] [llength $buffers] $removed]
+}
+
+for {set n 0} {$n < 8} {incr n} {
+  foreach station [list u_iq_in_station$n u_iq_out_station$n] {
+    lassign [rebuild_enable $station 24 BUFx6f_ASAP7_75t_L] root leaves buffers removed
+    puts "place: $station enable $root to $leaves muxes through $buffers buffers, $removed buffers taken out"
+  }
+}
+
+# capture outputs
+# the capture outputs at the east edge end the array's slowest path, so their port buffers take a strong cell that
+# repair keeps; left to repair, a BUFx2 took 48 ps there. The MAC outputs keep repair's cells, since the same
+# change there left flat hold at FF 3.9 ps at a lane's MAC output.
+set output_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set strong_outputs {}
 foreach bterm [$block getBTerms] {
-  if {![string match cap_* [$bterm getName]] && !([string match mac_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT")} {
+  if {[$bterm getIoType] ne "OUTPUT" || ![string match cap_* [$bterm getName]]} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-      $inst swapMaster $capture_buffer
-      incr resized
+    if {[regexp {^output[0-9]+$} [$inst getName]]} {
+      $inst swapMaster $output_buffer
+      lappend strong_outputs [$inst getName]
     }
   }
 }
-puts "place: $resized capture and MAC output port buffers resized"
+set_dont_touch $strong_outputs
+puts "place: [llength $strong_outputs] capture output buffers are BUFx6f"
 
 # scan_en and test_mode are held by case analysis in either mode, so port buffering and repair leave their nets alone
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer
