@@ -73,6 +73,35 @@ foreach mode $repair_modes {
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
+
+# MAC inputs
+# sign-off read hold at u_lane7's MAC inputs 8 ps lower than this extraction did (top-r15: -0.4 ps there, +7.6 ps
+# here), so each MAC input under 14 ps at FF here, in either mode, gets a hold cell at its port and is routed again
+set ::parasitics [list extract_parasitics -ext_model_file $rules_file -exact -for_timing]
+set mac_margin 14
+set mac_short {}
+foreach mode {func shift} {
+  load_constraints $mode
+  foreach port [get_ports -filter "direction == input" mac_*] {
+    if {[get_property $port slack_min] < $mac_margin} {
+      dict set mac_short [get_full_name $port] 1
+    }
+  }
+}
+if {[dict size $mac_short]} {
+  set mac_cell [get_lib_cells */HB1xp67_ASAP7_75t_L]
+  unset_dont_use $mac_cell
+  global_route -start_incremental
+  foreach name [dict keys $mac_short] {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name mac_hold -net_name mac_hold
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+  set_dont_use $mac_cell
+}
+puts "eco: [dict size $mac_short] MAC inputs under $mac_margin ps of hold at FF get a hold cell"
 load_constraints func
 
 # a net that the repair's routing left with a ring of metal is routed again
