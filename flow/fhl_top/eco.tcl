@@ -74,15 +74,16 @@ foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
-# MAC inputs
+# MAC and IQ inputs
 # sign-off read hold at u_lane7's MAC inputs 8 ps lower than this extraction did (top-r15: -0.4 ps there, +7.6 ps
-# here), so each MAC input under 14 ps at FF here, in either mode, gets a hold cell at its port and is routed again
+# here) and at u_lane7's IQ inputs 7 ps lower (top-r16), so each such input under 14 ps at FF here, in either mode,
+# gets a hold cell at its port and is routed again
 set ::parasitics [list extract_parasitics -ext_model_file $rules_file -exact -for_timing]
 set mac_margin 14
 set mac_short {}
 foreach mode {func shift} {
   load_constraints $mode
-  foreach port [get_ports -filter "direction == input" mac_*] {
+  foreach port [get_ports -filter "direction == input" {mac_* iq_in_*}] {
     if {[get_property $port slack_min] < $mac_margin} {
       dict set mac_short [get_full_name $port] 1
     }
@@ -101,7 +102,7 @@ if {[dict size $mac_short]} {
   detailed_route -droute_time_limit $route_time_limit
   set_dont_use $mac_cell
 }
-puts "eco: [dict size $mac_short] MAC inputs under $mac_margin ps of hold at FF get a hold cell"
+puts "eco: [dict size $mac_short] MAC and IQ inputs under $mac_margin ps of hold at FF get a hold cell"
 load_constraints func
 
 # a net that the repair's routing left with a ring of metal is routed again
