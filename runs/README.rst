@@ -233,3 +233,69 @@ Area is the standard-cell area in um2.
      - not routed
      - 38,149
      -
+   * - `trial c <grade-1200.rst>`_
+     - ``fhl_lane``, ``fhl_top``
+     - 50fd41d
+     - both grades' budgets (lane), 0.833 ns (top on the lane's abstract): global route
+     - +2.2 (lane), -57.5 (top)
+     - 0 (lane), -3,068 (top)
+     - +5.3, +7.9
+     - 0 over real tracks
+     - not routed
+     - 34,597, 40,309
+     -
+   * - `trial d <grade-1200.rst>`_
+     - ``fhl_lane``, ``fhl_top``
+     - b775f5e
+     - as trial c: global route
+     - +15.2, +8.2
+     - 0, 0
+     - +5.2, +9.0
+     - 0 over real tracks
+     - not routed
+     - 35,025, 42,541
+     -
+   * - `lane-r8, top-r11 <grade-1200.rst>`_
+     - ``fhl_lane``, ``fhl_top``
+     - c661655
+     - GDS and views, flat timing at both grades
+     - +15.0, +5.3 (after the ECO stages, the flow's extraction)
+     - 0, 0
+     - +7.5, +5.4
+     - 0 over real tracks
+     - 0, not run
+     - 35,750, 40,612
+     -
+   * - `lane-r9 <grade-1200.rst>`_
+     - ``fhl_lane``
+     - bc58275 (second 1,200 MHz budget set)
+     - GDS, whole sign-off runs with the release bars at both grades
+     - +75.0 at 1.0 GHz, +8.0 at 0.833 ns
+     - 0
+     - +7.5
+     - 0 over real tracks
+     - 0, 0
+     - 36,057
+     - 5,955
+   * - `top-r12 to top-r16 <grade-1200.rst>`_
+     - ``fhl_top``
+     - bc58275 to 66e138f
+     - GDS, project checks, sign-off record runs (top-r15, top-r16)
+     - +15.3 to +21.5 (after the ECO stage)
+     - 0
+     - -0.4 to +7.6 (sign-off and flow)
+     - 0 over real tracks
+     - 0, not run
+     - 38,770 to 39,639
+     -
+   * - `top-r17 <grade-1200.rst>`_
+     - ``fhl_top``
+     - eaa8a54
+     - GDS, project checks, sign-off record runs
+     - +99.0 at 1.0 GHz, +15.0 at 0.833 ns
+     - 0
+     - +2.7 (sign-off), +7.7 (flow)
+     - 0 over real tracks
+     - 0, not read
+     - 39,253
+     - 5,715

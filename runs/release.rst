@@ -1,6 +1,52 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 holds lane-r9 and top-r17 (``runs/grade-1200.rst``), one layout
+of each level for both grades, under the four configurations
+``signoff/fhl_lane.toml``, ``signoff/fhl_top.toml``,
+``signoff/fhl_lane_1200.toml`` and ``signoff/fhl_top_1200.toml``. The lane's
+figures were recorded in ``runs/signoff.csv`` by runs of the figure checks
+(bench, size, placement, routing, power, slack, constrained, exceptions) with
+``--record`` in the working tree on lane-r9, and the top's in the same way on
+top-r17. Both lanes then passed whole runs with the release bars in the
+working tree::
+
+   SIGNOFF PASS fhl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fhl_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's record runs on top-r17 passed every figure check and failed one
+check, ``constrained``, at both grades::
+
+   FAIL  constrained  18 of 19 items passed, 4399 s
+         fail crossings/func: core_clk to ctrl_clk: no bound on the paths to u_reg_hub.req_wdata[4]$_DFFE_PP_/SI
+   PASS  slack        45 of 45 items passed, 781 s
+   figures: ... power_mw=530.51 period_ns=1 setup_slack_ns=0.098972 hold_slack_ns=0.002726 ...
+   figures: ... power_mw=632.24 period_ns=0.833 setup_slack_ns=0.014972 hold_slack_ns=0.002726 ...
+
+The func-mode setup exception from ``scan_in`` (Interfaces of the lane
+array, Scan) also covers ``scan_in[2]``'s path into the SI pin of a
+``ctrl_clk`` register of the hub, and there it removes the one-core-period
+bound that every path from ``core_clk`` to ``ctrl_clk`` carries. The check
+counts such a crossing as unbounded. The exception must leave those paths a
+bound of their own.
+
+A fresh clone of commit bc9a2d4 began ``make THREADS=8 signoff`` with an
+empty build folder, and was moved to eaa8a54, which changes only the top's
+ECO stage, before its top stage ran again. Its final DEFs of both levels equal
+the working tree's byte for byte, and both lanes passed their whole runs with
+the release bars there too (the clone lies beside the specification's files,
+so the lock check ran)::
+
+   SIGNOFF PASS fhl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fhl_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+One of the clone's two top runs had failed the same ``constrained`` item
+when this record was written, and the other was still running. Release 2.0
+is not tagged.
+
 Release 1.2
 -----------
 
