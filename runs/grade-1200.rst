@@ -270,3 +270,30 @@ Carried items on the 2.0 layouts
      - listed in the README
      - unchanged: the bench is locked for the release, and ``tb/pending``
        holds only its locked row
+
+The scan path that enters ``ctrl_clk``
+--------------------------------------
+
+Sign-off's ``constrained`` check fails top-r17 at both grades on one item::
+
+   fail crossings/func: core_clk to ctrl_clk: no bound on the paths to u_reg_hub.req_wdata[4]$_DFFE_PP_/SI
+
+Chain 2 of the top begins on the hub's ``ctrl_clk`` registers, so
+``scan_in[2]`` reaches a ``ctrl_clk`` register's SI, and the func-mode setup
+exception from ``scan_in`` removes the one-core-period bound that every path
+from ``core_clk`` to ``ctrl_clk`` carries. With the exception limited to
+paths that ``core_clk`` captures and the bound given back, the layout tool
+read that path on top-r17's extraction as::
+
+   100.0  713.2 v input external delay
+    62.1  803.1 v hold20729/Y (HB3xp67_ASAP7_75t_L)
+    61.7  864.8 v hold20730/Y (HB3xp67_ASAP7_75t_L)
+    61.4  926.3 v hold20731/Y (HB3xp67_ASAP7_75t_L)
+   833.0  833.0   max_delay
+         -110.3   slack (VIOLATED)
+
+and +56.7 ps against 1,000 ps. The three hold cells serve shift mode, and the
+input's reference register brings 613 ps of clock insertion that
+``-ignore_clock_latency`` does not remove. That change to the constraints was
+therefore not kept. The class needs the chain's ends on ``core_clk``
+registers, or hold delay that only shift mode sees.
