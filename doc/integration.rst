@@ -12,7 +12,9 @@ of release 1.0, with the ports, budgets and interface unchanged. Lane-r7 is
 the lane and top-r10 the assembled block built on the lane's views. Release
 1.2 changes both by ECO (lane-eco1 and top-eco1), as the next section
 describes, and the figures of lane-r7 and top-r10 below hold for it except
-where that section says otherwise.
+where that section says otherwise. Release 2.0's layouts, lane-r9 and
+top-r17, serve two speed grades (Speed grade of 1,200 MHz); figures below
+that name earlier runs have not been measured again on them.
 
 Changes in release 1.2
 ----------------------
@@ -351,8 +353,11 @@ grades. The hand-off set gives the stand-alone constraints of each grade.
 The block keeps its outline, pins and pin order. What changed at its ports
 is the following:
 
-- Each capture port and each MAC output is buffered by a BUFx6f at its pin,
-  where release 1.2 had a BUFx2.
+- Each capture output is driven by a BUFx6f at its pin, where release 1.2
+  had a BUFx2.
+- 376 of the MAC and IQ inputs take a hold cell (HB1xp67) right behind
+  their pins, which adds about 10 to 15 ps at FF to the time from the pin
+  to the first register.
 - In func mode the scan pins have no setup check. ``scan_in`` has no effect
   on any register while ``scan_en`` is low, and ``scan_out`` has no defined
   value in mission mode (Interfaces of the lane array, Scan). The chip may

@@ -1153,10 +1153,18 @@ The grade's limiting paths are placed for it:
   fan-out it had stood up to 300 um away, and its 337 ps inside the lane
   left the top's reset path 57 ps short.
 - At the top, the core reset runs from its synchronizer along the strip to
-  the west and the east through BUFx12f buffers, one at each lane's
-  ``rst_n`` pin and a repeater every 120 um, which repair leaves alone.
-- Each capture and MAC output is driven by a BUFx6f at its pin, which repair
-  keeps. Left to repair, the buffers ended as BUFx2 and BUFx3.
+  the west and the east through LVT BUFx12f buffers, one at each lane's
+  ``rst_n`` pin and a repeater every 120 um, which repair leaves alone. With
+  SLVT buffers, removal at the nearest lane's synchronizer read 4.8 ps at FF
+  in flat timing, and recovery keeps about 300 ps at SS with LVT.
+- Each capture output is driven by a BUFx6f at its pin, which repair keeps.
+  Left to repair, the buffers ended as BUFx2 and BUFx3. The MAC outputs keep
+  repair's cells, since a BUFx6f there took flat hold at FF to 3.9 ps.
+- Each IQ station's enable, which reaches the select pins of the station's
+  190 data registers' muxes, is rebuilt as a tree: the root drives one
+  BUFx6f for every 24 muxes, in order along the strip. Repair had built
+  chains of buffers that put the tail registers up to 360 ps after the lane
+  pin.
 - ``iq_out_ready`` reaches the 190 data registers of its output station
   through a chain of fan-out buffers, and the registers at the head of the
   chain need hold delay where those at its tail need none. The nets from
@@ -1174,10 +1182,19 @@ so ``scan_in`` reaches no register whatever its value, and ``scan_out`` has no
 defined value (Interfaces of the lane array, Scan). The top's constraints therefore give the scan pins no setup check in
 func mode, keep their hold checks in both modes and time shift as before at
 both grades. The four-state check drives every ``scan_in`` bit unknown
-through mission mode on the top's netlist with the lane's netlist in all
-eight places and finds no register made unknown by it, and the same run with
-``scan_en`` high for one cycle fails. In the trial the func-mode scan paths
-were 103.7 ps (in) and 90.9 ps (out) short.
+through 5,000 cycles of traffic with every lane enabled, on the top's netlist
+with the lane's netlist in all eight places, and finds no register made
+unknown by it, and the same run with ``scan_en`` high for one cycle fails. A
+structural check follows every scan net of the final netlists. In the trial
+the func-mode scan paths were 103.7 ps (in) and 90.9 ps (out) short.
+
+The exception does not yet serve chain 2, which begins on the hub's
+``ctrl_clk`` registers: there ``scan_in[2]``'s path is a crossing from
+``core_clk`` to ``ctrl_clk``, whose bound of one core period the exception
+removes, and sign-off's ``constrained`` check refuses that. Bounded again,
+the path misses by 110.3 ps at 0.833 ns on top-r17, since it passes three
+hold cells that shift mode needs. The chain's ends belong on ``core_clk``
+registers, or its hold delay where only shift mode sees it.
 
 Threshold voltage is the main lever: SLVT may take up to 32% of the cells,
 against 3.1% in the lane and 1.6% in the top at 1.0 GHz. The assumed SRAM
