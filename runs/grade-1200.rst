@@ -297,3 +297,16 @@ input's reference register brings 613 ps of clock insertion that
 ``-ignore_clock_latency`` does not remove. That change to the constraints was
 therefore not kept. The class needs the chain's ends on ``core_clk``
 registers, or hold delay that only shift mode sees.
+
+Hand-off set
+------------
+
+``make handoff HANDOFF_LANE_RUN=lane-r9 HANDOFF_TOP_RUN=top-r17`` at commit
+dc8a508 wrote 48 files with a clean tree. Every difference between the
+committed and the stand-alone constraints is 0.000 ps at both grades::
+
+   grade level     mode   corner setup committed stand-alone   diff hold committed stand-alone   diff
+   1000  fhl_top   func   SS              99.348      99.348  0.000         21.461      21.461  0.000
+   1200  fhl_top   func   FF             174.775     174.775  0.000          6.752       6.752  0.000
+   grade 1000: PASS
+   grade 1200: PASS
