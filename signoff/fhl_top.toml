@@ -22,6 +22,8 @@ name = "fhl_lane"
 lef = "build/fhl_lane/views/fhl_lane.lef"
 gds = "build/fhl_lane/final.gds"
 lib = { slow = "build/fhl_lane/views/fhl_lane_ss.lib", typical = "build/fhl_lane/views/fhl_lane_tt.lib", fast = "build/fhl_lane/views/fhl_lane_ff.lib" }
+# the lane's whole run at this grade, since runs of both grades stand under build/signoff
+report = "build/signoff/fhl_lane/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -42,6 +44,12 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released by two-stage synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "with scan_en low every scan flop takes its functional input, so scan_in reaches no register in mission mode (Interfaces of the lane array, Scan); the four-state runs with scan_in unknown and the structural scan check show it"
 
 # ports that the specification gives no budget: clocks, resets, test controls,
 # and the functional ports in shift mode

@@ -50,6 +50,12 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released by two-stage synchronizers"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "with scan_en low every scan flop takes its functional input, so scan_in reaches no register in mission mode (Interfaces of the lane array, Scan); the four-state runs with scan_in unknown and the structural scan check show it"
+
 # ports that the specification gives no budget: clocks, resets, test controls,
 # and the functional ports in shift mode
 [[timing.port]]
