@@ -43,9 +43,20 @@ so the lock check ran)::
    SIGNOFF PASS fhl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS fhl_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-One of the clone's two top runs had failed the same ``constrained`` item
-when this record was written, and the other was still running. Release 2.0
-is not tagged.
+The clone's 1.0 GHz top run ended with the verdict::
+
+   SIGNOFF FAIL fhl_top (not signed off): 27 passed; failed: crossings, constrained, record; not applicable: frozen, antenna, rebuilt, faults
+
+Besides the same ``constrained`` item, its ``crossings`` check found 64
+crossings from ``scan_in`` to the lanes' ``scan_in`` with no entry, since the
+func-mode exception leaves those inputs unclocked, and its ``record`` check
+compared with the figures that the clone's commit still held. Its power,
+628.7 mW against the working tree's 530.5 mW, took each lane's 76.23 mW from
+the lane's 1,200 MHz run, which stood beside the 1.0 GHz run under
+``build/signoff``. The configurations now list ``scan_in``'s mission-mode
+crossing with its reason and name each top's lane run (commit 0671678). The
+clone's 1,200 MHz top run was still running when this record was written.
+Release 2.0 is not tagged.
 
 Release 1.2
 -----------
