@@ -54,7 +54,9 @@ compared with the figures that the clone's commit still held. Its power,
 628.7 mW against the working tree's 530.5 mW, took each lane's 76.23 mW from
 the lane's 1,200 MHz run, which stood beside the 1.0 GHz run under
 ``build/signoff``. The configurations now list ``scan_in``'s mission-mode
-crossing with its reason and name each top's lane run (commit 0671678). The
+crossing with its reason and name each top's lane run (commit 0671678), and
+a run of the ``crossings`` check alone on top-r17 then passed, with
+``other/scan_in`` listed with its reason and not verified. The
 clone's 1,200 MHz top run was still running when this record was written.
 Release 2.0 is not tagged.
 
