@@ -310,3 +310,16 @@ committed and the stand-alone constraints is 0.000 ps at both grades::
    1200  fhl_top   func   FF             174.775     174.775  0.000          6.752       6.752  0.000
    grade 1000: PASS
    grade 1200: PASS
+
+A second change was tried on the constraints alone: ``scan_in`` taken in
+mission mode as an asynchronous input, with no input delay, one core period
+of ``set_max_delay -ignore_clock_latency`` and no hold check, as the resets
+are. The top's placement stage refused it::
+
+   Warning: There are 68 unconstrained endpoints.
+     u_iq_out_station0.out_data[0]$_DFFE_PP_/SI
+     u_lane0/scan_in[0]
+   Error: place.tcl, 511 placement: 1 faults: {68 unconstrained endpoints}
+
+The bound from an unclocked input leaves the chains' first SI pins and the
+lanes' ``scan_in`` pins without a check, so that change was not kept either.
