@@ -56,9 +56,12 @@ the lane's 1,200 MHz run, which stood beside the 1.0 GHz run under
 ``build/signoff``. The configurations now list ``scan_in``'s mission-mode
 crossing with its reason and name each top's lane run (commit 0671678), and
 a run of the ``crossings`` check alone on top-r17 then passed, with
-``other/scan_in`` listed with its reason and not verified. The
-clone's 1,200 MHz top run was still running when this record was written.
-Release 2.0 is not tagged.
+``other/scan_in`` listed with its reason and not verified. The clone's
+``make THREADS=8 signoff`` began at 11:01 and stopped at 13:14 with exit 2
+when the 1.0 GHz top's run failed. The 1,200 MHz top's run, started beside
+it, ended without a verdict, so the top's whole run at that grade, its IR
+drop at the grade's power among its checks, has not been read in the clean
+rebuild. Release 2.0 is not tagged.
 
 Release 1.2
 -----------
