@@ -323,3 +323,17 @@ are. The top's placement stage refused it::
 
 The bound from an unclocked input leaves the chains' first SI pins and the
 lanes' ``scan_in`` pins without a check, so that change was not kept either.
+
+The top's IR drop at the 1,200 MHz grade's power
+------------------------------------------------
+
+``signoff run signoff/fhl_top_1200.toml --only ir,power`` on top-r17, with
+each lane counted at the 76.23 mW of lane-r9's own 1,200 MHz run::
+
+   ir drop/VDD 1.6811 % (at most 2), 11.8 mV at u_lane1 (359.289, 94.257)
+   ir drop/VSS 1.875 % (at most 2), 13.1 mV at u_lane0 (123.417, 93.873)
+   power total 632.2 mW on the run test=workload,seed=1, mode func, corner TT
+
+Both lie within the top's 2%, by 0.125 points on VSS. The clean rebuild's
+1.0 GHz run read the same figures because it counted the lanes at their
+1,200 MHz power; the top's drop with the 1.0 GHz lane power was not read.
