@@ -405,8 +405,7 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``UL_READ_DELAY``
      - RW
      - 32
-     - cycles from a strobe to the readout of the previous symbol,
-       bits [11:0]
+     - cycles from a strobe to the readout that it asks for, bits [11:0]
    * - 0x009
      - ``LANE_STATUS``
      - RO
@@ -456,7 +455,8 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``UL_ZERO_READOUT``
      - counter
      - 0
-     - readouts sent as zeros because their set never opened
+     - readouts sent as zeros or discarded because their set did not hold their
+       symbol (Uplink)
    * - 0x019
      - ``DL_PRBS``
      - counter
@@ -723,18 +723,26 @@ its section header. Bytes after ``numPrbu`` PRBs are ignored.
 hang the port.
 
 The grid has two symbol sets. Symbol s (``symbolId``) is placed in set
-s mod 2. A set belongs to one symbol at a time, and is open while it accepts
-that symbol's sections. At the strobe that starts symbol s, the set for s
-opens once all of the following hold, and otherwise opens at the first cycle
-in which they do: the readout of its previous symbol has ended, no queued word
-of its previous symbol remains, and no accepted frame of its previous symbol is
-still arriving. Opening clears the set's valid bits. A section is accepted
-when its ``symbolId`` is the current symbol (the last strobed ``sym_symbol``)
-or the one before it (modulo 14), and the set of that symbol is open for it.
-Other sections are dropped and counted in ``UL_DROP_WINDOW``, and sections
-with a ``symbolId`` above 13 in ``UL_DROP_SYMBOL``. PRBs with an index of 273
-or more are dropped and counted in ``UL_DROP_PRB``, one count each, while the
-frame's other PRBs are kept. A ``numPrbu`` of 0 means 273.
+s mod 2. A set holds one symbol at a time, from the cycle in which it opens
+for that symbol until the readout of that symbol ends, and is open while it
+holds one. The strobe that starts symbol s asks for the set of s. The set
+opens for s once all of the following hold, and otherwise at the first cycle
+in which they do: the set holds no symbol, no queued word or accepted frame
+of the symbol that it held before is still arriving, and the readout of s has
+not begun. A later strobe for the same set takes the place of a request that
+is still waiting, so the set never opens for the earlier symbol. Opening
+clears the set's valid bits.
+
+A section is accepted when its ``symbolId`` is the current symbol (the last
+strobed ``sym_symbol``) or the one before it (modulo 14), and its set holds
+that ``symbolId``. Other sections are dropped and counted in
+``UL_DROP_WINDOW``, and sections with a ``symbolId`` above 13 in
+``UL_DROP_SYMBOL``. PRBs with an index of 273 or more are dropped and counted
+in ``UL_DROP_PRB``, one count each, while the frame's other PRBs are kept. A
+``numPrbu`` of 0 means 273. A set is known by its ``symbolId`` alone, so after
+a timer restart a frame for the new symbol 0 that arrives while set 0 still
+holds the symbol 0 strobed before the restart is written to that older
+symbol and read out with it.
 
 A PRB is decompressed to 12 REs and written to its set as three 128-bit words
 (REs 0 to 3, 4 to 7 and 8 to 11, RE k of a word in bits [32k+31:32k] in the
@@ -755,17 +763,37 @@ then fails is released, is not valid, and may be written by a later frame. A
 valid PRB therefore always holds the data of the first frame that committed
 it.
 
-The readout of symbol s starts ``UL_READ_DELAY`` cycles after the strobe that
-starts symbol s+1, and sends PRBs 0 to 272 of its set in order on
-``iq_out``, two beats each, with ``iq_out_last`` on the last beat. It takes
-546 cycles with ``iq_out_ready`` high, and longer under back-pressure. Readout
-samples a PRB's valid bit when it issues the PRB's first read and sends zeros
-for a PRB that is not valid, so a PRB is read whole or as zero. A PRB that
-commits after readout has sampled it is counted in ``UL_LATE``. The readout
-ends and the set closes when the last beat has been transferred. A symbol
-whose set never opened is read out as zeros and counted in
-``UL_ZERO_READOUT``. A readout that would start while the previous one is
-still running waits for it to end.
+Every strobe asks for one readout, that of the symbol that the strobe before
+it started. The first strobe after a core reset asks for the readout of a
+symbol that no set holds, which is sent as zeros. The strobe that restarts
+the timer asks for the readout of the symbol that was in progress, so the
+PRBs committed to it are read out. Readouts run one at a time in the order of
+their strobes. A readout begins when ``UL_READ_DELAY`` cycles have passed since
+its strobe, counted with the value that the register held at the strobe, and
+the readout before it has ended. With a strobe on the lane's ``sym_strobe`` in
+cycle t and that value d, the readout's first beat is offered on ``iq_out`` in
+cycle t + 8 + d, or 7 cycles after the last beat of the readout before it has
+been transferred if that is later.
+
+A readout sends PRBs 0 to 272 of its set in order on ``iq_out``, two beats
+each, with ``iq_out_last`` on the last beat. It takes 546 cycles with
+``iq_out_ready`` high, and longer under back-pressure. Readout samples a PRB's
+valid bit when it issues the PRB's first read and sends zeros for a PRB that is
+not valid, so a PRB is read whole or as zero. A PRB that commits after readout
+has sampled it is counted in ``UL_LATE``. The readout ends and its set closes
+when the last beat has been transferred. A readout whose set does not hold its
+symbol when it begins is sent as zeros and counted in ``UL_ZERO_READOUT``, and
+a set still waiting to open for that symbol then stays closed.
+
+At most eight readouts wait to begin. A set holds its symbol until that
+symbol's readout ends, so at most four of them can be readouts of a set that
+holds or waits for its symbol, and only readouts of zeros pile up, when
+readouts are asked for faster than they run. A readout counts as one of
+zeros once its set neither holds nor waits to open for its symbol. A request
+that finds eight waiting is discarded if it is a readout of zeros. Otherwise the newest waiting
+readout of zeros is discarded in its place. A discarded readout sends no beats
+and is counted in ``UL_ZERO_READOUT``. A readout of a set that holds committed
+PRBs is never discarded.
 
 The shortest symbol period P for which every accepted PRB is written before
 its readout, with a section's traffic sent in full at the MAC rate within its
