@@ -7,13 +7,13 @@ module grid_read (
   input  wire [3:0]   sym_symbol,
   input  wire [11:0]  cfg_ul_read_delay,
   input  wire [1:0]   set_open,
-  input  wire [3:0]   set_symbol_0,
-  input  wire [3:0]   set_symbol_1,
+  input  wire [1:0]   set_waiting,
+  input  wire [1:0]   set_opening,
+  output wire [1:0]   set_cancel,
 
   output reg          readout_active,
   output reg          readout_set,
   output reg          readout_reading,
-  output wire [1:0]   readout_busy,
   output wire         readout_close,
   output wire         sample_now,
   output reg  [8:0]   sample_pointer,
@@ -35,11 +35,6 @@ module grid_read (
 
   output reg          ev_ul_zero_readout
 );
-
-  // readout request from the last strobe
-  reg        slot_pending;
-  reg [3:0]  slot_symbol;
-  reg [11:0] countdown;
 
   // issue and delivery pointers
   reg [8:0]  issue_pointer;
@@ -84,33 +79,106 @@ module grid_read (
   reg        stage3_sample;
   reg [63:0] hold_data;
 
-  // readout start
-  wire [3:0] previous_symbol = (sym_symbol == 4'd0) ? 4'd13 : sym_symbol - 4'd1;
-  wire       slot_set = slot_symbol[0];
-  wire       slot_open = slot_set ? (set_open[1] & (set_symbol_1 == slot_symbol))
-                                  : (set_open[0] & (set_symbol_0 == slot_symbol));
-  wire       start = slot_pending & (countdown == 12'd0) & !readout_active;
+  // readout requests, oldest first
+  // a request reads a set that holds its symbol, waits on a set that is still to open for it, or sends zeros
+  localparam WAITING = 8;
+  localparam ZEROS   = 2'd0;
+  localparam HELD    = 2'd1;
+  localparam PENDING = 2'd2;
 
-  assign readout_busy[0] = (readout_active & !readout_set) | (slot_pending & !slot_set);
-  assign readout_busy[1] = (readout_active & readout_set) | (slot_pending & slot_set);
+  integer i;
+
+  reg [1:0]  request_kind      [0:WAITING-1];
+  reg        request_set       [0:WAITING-1];
+  reg [11:0] request_countdown [0:WAITING-1];
+  reg [3:0]  request_count;
+  reg        last_set;
+
+  // a strobe for a set takes the place of the request that waits on it
+  wire [1:0] replace = {sym_strobe & sym_symbol[0], sym_strobe & !sym_symbol[0]};
+
+  reg [1:0]  kind_now [0:WAITING-1];
+  reg [1:0]  held_claimed;
+  reg [1:0]  wait_claimed;
+
+  always @(*) begin
+    held_claimed = {readout_active & readout_reading & readout_set, readout_active & readout_reading & !readout_set};
+    wait_claimed = 2'b00;
+    for (i = 0; i < WAITING; i = i + 1) begin
+      kind_now[i] = request_kind[i];
+      if (i < request_count) begin
+        if ((request_kind[i] == PENDING) & replace[request_set[i]]) begin
+          kind_now[i] = ZEROS;
+        end
+        if (request_kind[i] == HELD) begin
+          held_claimed[request_set[i]] = 1'b1;
+        end
+        if (request_kind[i] == PENDING) begin
+          wait_claimed[request_set[i]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // readout start
+  wire       start = (request_count != 4'd0) & (request_countdown[0] == 12'd0) & !readout_active;
+  wire [1:0] head_kind = kind_now[0];
+  wire       head_set = request_set[0];
+
+  assign set_cancel = {start & (head_kind == PENDING) & head_set, start & (head_kind == PENDING) & !head_set};
+
+  // the strobe asks for the readout of the symbol that the previous strobe started
+  wire       new_held = set_open[last_set] & !held_claimed[last_set];
+  wire       new_wait = set_waiting[last_set] & !wait_claimed[last_set] & !replace[last_set];
+  wire [1:0] new_kind = new_held ? HELD : (new_wait ? (set_opening[last_set] ? HELD : PENDING) : ZEROS);
+
+  // with eight waiting, the newest request for zeros is discarded
+  wire [3:0] count_left = request_count - {3'd0, start};
+  wire       full = (count_left == WAITING);
+  wire       discard_new = sym_strobe & full & (new_kind == ZEROS);
+  wire       evict = sym_strobe & full & (new_kind != ZEROS);
+  wire       append = sym_strobe & !discard_new;
+
+  reg [2:0]  evict_index;
+
+  always @(*) begin
+    evict_index = 3'd0;
+    for (i = 0; i < WAITING; i = i + 1) begin
+      if (kind_now[i] == ZEROS) begin
+        evict_index = i;
+      end
+    end
+  end
+
+  wire [3:0] append_index = evict ? WAITING - 1 : count_left;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      slot_pending <= 1'b0;
-      slot_symbol  <= 4'd0;
-      countdown    <= 12'd0;
+      request_count <= 4'd0;
+      last_set      <= 1'b1;
     end else begin
+      request_count <= count_left + {3'd0, append & !evict};
       if (sym_strobe) begin
-        slot_pending <= 1'b1;
-        slot_symbol  <= previous_symbol;
-        countdown    <= cfg_ul_read_delay;
+        last_set <= sym_symbol[0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (i = 0; i < WAITING; i = i + 1) begin
+      if (append & (i == append_index)) begin
+        request_kind[i]      <= new_kind;
+        request_set[i]       <= last_set;
+        request_countdown[i] <= cfg_ul_read_delay;
+      end else if (start | (evict & (i >= evict_index))) begin
+        if (i < WAITING - 1) begin
+          request_kind[i]      <= ((kind_now[i + 1] == PENDING) & set_opening[request_set[i + 1]]) ? HELD : kind_now[i + 1];
+          request_set[i]       <= request_set[i + 1];
+          request_countdown[i] <= request_countdown[i + 1] - {11'd0, request_countdown[i + 1] != 12'd0};
+        end
       end else begin
-        if (start) begin
-          slot_pending <= 1'b0;
-        end
-        if (countdown != 12'd0) begin
-          countdown <= countdown - 12'd1;
-        end
+        request_kind[i]      <= ((kind_now[i] == PENDING) & set_opening[request_set[i]]) ? HELD : kind_now[i];
+        request_countdown[i] <= request_countdown[i] - {11'd0, request_countdown[i] != 12'd0};
       end
     end
   end
@@ -335,11 +403,11 @@ module grid_read (
       deliver_beat       <= 1'b0;
       ev_ul_zero_readout <= 1'b0;
     end else begin
-      ev_ul_zero_readout <= start & !slot_open;
+      ev_ul_zero_readout <= (start & (head_kind != HELD)) | discard_new | evict;
       if (start) begin
         readout_active  <= 1'b1;
-        readout_set     <= slot_set;
-        readout_reading <= slot_open;
+        readout_set     <= head_set;
+        readout_reading <= (head_kind == HELD);
         issue_pointer   <= 9'd0;
         word_base       <= 10'd0;
         issue_phase     <= 1'b0;

@@ -29,7 +29,9 @@ module grid_write #(
   input  wire [8:0]   end_first,
   input  wire [8:0]   end_stop,
 
-  input  wire [1:0]   readout_busy,
+  output wire [1:0]   set_waiting,
+  output wire [1:0]   set_opening,
+  input  wire [1:0]   set_cancel,
   input  wire         readout_close,
   input  wire         readout_set,
   input  wire         readout_reading,
@@ -79,7 +81,8 @@ module grid_write #(
 
   // set state
   reg [1:0]      open_request;
-  reg [3:0]      request_symbol;
+  reg [3:0]      request_symbol_0;
+  reg [3:0]      request_symbol_1;
   reg [3:0]      frames_0;
   reg [3:0]      frames_1;
 
@@ -317,34 +320,48 @@ module grid_write #(
   end
 
   // set opening
+  // a set opens only once the readout of the symbol it holds has ended, and a strobe for the set
+  // replaces a request that still waits, so that request cannot open in the strobe's cycle
+  wire [1:0] replace = {sym_strobe & sym_symbol[0], sym_strobe & !sym_symbol[0]};
   wire [1:0] open_now;
-  assign open_now[0] = open_request[0] & !readout_busy[0] & (frames_0 == 4'd0);
-  assign open_now[1] = open_request[1] & !readout_busy[1] & (frames_1 == 4'd0);
+  wire [1:0] held_close = {readout_close & readout_reading & readout_set, readout_close & readout_reading & !readout_set};
+
+  assign open_now[0] = open_request[0] & !set_open[0] & (frames_0 == 4'd0) & !set_cancel[0] & !replace[0];
+  assign open_now[1] = open_request[1] & !set_open[1] & (frames_1 == 4'd0) & !set_cancel[1] & !replace[1];
+  assign set_waiting = open_request;
+  assign set_opening = open_now;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      open_request   <= 2'b00;
-      request_symbol <= 4'd0;
-      set_open       <= 2'b00;
-      set_symbol_0   <= 4'd0;
-      set_symbol_1   <= 4'd0;
+      open_request     <= 2'b00;
+      request_symbol_0 <= 4'd0;
+      request_symbol_1 <= 4'd0;
+      set_open         <= 2'b00;
+      set_symbol_0     <= 4'd0;
+      set_symbol_1     <= 4'd0;
     end else begin
-      if (sym_strobe) begin
-        open_request   <= sym_symbol[0] ? 2'b10 : 2'b01;
-        request_symbol <= sym_symbol;
-      end else begin
-        open_request <= open_request & ~open_now;
+      if (replace[0]) begin
+        open_request[0]  <= 1'b1;
+        request_symbol_0 <= sym_symbol;
+      end else if (open_now[0] | set_cancel[0]) begin
+        open_request[0] <= 1'b0;
+      end
+      if (replace[1]) begin
+        open_request[1]  <= 1'b1;
+        request_symbol_1 <= sym_symbol;
+      end else if (open_now[1] | set_cancel[1]) begin
+        open_request[1] <= 1'b0;
       end
       if (open_now[0]) begin
         set_open[0]  <= 1'b1;
-        set_symbol_0 <= request_symbol;
-      end else if (readout_close & !readout_set) begin
+        set_symbol_0 <= request_symbol_0;
+      end else if (held_close[0]) begin
         set_open[0] <= 1'b0;
       end
       if (open_now[1]) begin
         set_open[1]  <= 1'b1;
-        set_symbol_1 <= request_symbol;
-      end else if (readout_close & readout_set) begin
+        set_symbol_1 <= request_symbol_1;
+      end else if (held_close[1]) begin
         set_open[1] <= 1'b0;
       end
     end

@@ -67,8 +67,10 @@ module uplink #(
   // readout
   wire         readout_set;
   wire         readout_reading;
-  wire [1:0]   readout_busy;
   wire         readout_close;
+  wire [1:0]   set_waiting;
+  wire [1:0]   set_opening;
+  wire [1:0]   set_cancel;
   wire         sample_now;
   wire [8:0]   sample_pointer;
   wire [9:0]   sample_word;
@@ -159,7 +161,9 @@ module uplink #(
     .end_set          (end_set),
     .end_first        (end_first),
     .end_stop         (end_stop),
-    .readout_busy     (readout_busy),
+    .set_waiting      (set_waiting),
+    .set_opening      (set_opening),
+    .set_cancel       (set_cancel),
     .readout_close    (readout_close),
     .readout_set      (readout_set),
     .readout_reading  (readout_reading),
@@ -194,12 +198,12 @@ module uplink #(
     .sym_symbol         (sym_symbol),
     .cfg_ul_read_delay  (cfg_ul_read_delay),
     .set_open           (set_open),
-    .set_symbol_0       (set_symbol_0),
-    .set_symbol_1       (set_symbol_1),
+    .set_waiting        (set_waiting),
+    .set_opening        (set_opening),
+    .set_cancel         (set_cancel),
     .readout_active     (st_readout_active),
     .readout_set        (readout_set),
     .readout_reading    (readout_reading),
-    .readout_busy       (readout_busy),
     .readout_close      (readout_close),
     .sample_now         (sample_now),
     .sample_pointer     (sample_pointer),
