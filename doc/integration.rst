@@ -207,8 +207,8 @@ each port must restart with ``rst_n`` as well.
 * The playback engine drops the PRB and symbol it had in progress, and the
   first beat that it sends after the reset starts a new PRB and a new symbol.
 * The analysis engine discards a symbol whose ``iq_out_last`` never came.
-* The capture block treats the bus as idle while ``rst_n`` is low, since
-  ``cap_out_valid`` is then low.
+* The capture block treats the bus as idle from the first ``core_clk`` edge
+  after ``rst_n`` falls, since ``cap_out_valid`` is then low.
 
 Scan
 ----

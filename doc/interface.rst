@@ -209,7 +209,7 @@ progress when the reset began, and the first beat after the reset starts a
 new frame (MAC streams), a new PRB and a new symbol (IQ streams). A message
 cut by a reset on ``mac_tx`` has no last beat and must be discarded by the
 MAC. Every register returns to its reset value. The capture bus output is not
-valid during a core reset.
+valid from the first ``core_clk`` edge after ``rst_n`` falls.
 
 A register access on ``reg_*`` that has not been acknowledged when either
 reset asserts is abandoned. An access abandoned by ``rst_n`` alone, with its
@@ -247,12 +247,14 @@ Register port
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack`` is high for one ``ctrl_clk`` cycle, with
-``reg_rdata`` valid in that cycle (zero for a write). A new access starts in
-any later cycle in which ``reg_req`` is high, including the cycle right after
-``reg_ack``. One access is outstanding at a time. Unmapped addresses are
-acknowledged with zero data and writes to them have no effect. Accesses are
-carried out in the order they are made, so a read returns the value of the
-last write to that register.
+``reg_rdata`` valid in that cycle (zero for a write). The master may raise
+``reg_req`` for a new access in any later cycle, including the cycle right
+after ``reg_ack``. The port takes ``reg_req`` at the first ``ctrl_clk`` edge at
+which it is high, but not before the second edge after the one at which
+``reg_ack`` was high. One access is outstanding at a time. Unmapped addresses
+are acknowledged with zero data and writes to them have no effect. Bits
+outside a register's field read as zero. Accesses are carried out in the order
+they are made, so a read returns the value of the last write to that register.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,8 @@ Top registers
      - ``HUB_STALE``
      - RO
      - 0
-     - number of acknowledges discarded for a wrong tag
+     - number of acknowledges discarded for a wrong tag, cleared by ``rst_n``
+       alone
    * - 0x0005
      - ``SCRATCH``
      - RW
@@ -313,11 +316,12 @@ While ``TIMER_CTRL`` bit 0 is 1, the timer issues a strobe every
 ``SYM_PERIOD`` cycles. The first strobe after the bit is set starts symbol 0
 of slot 0, subframe 0, frame 0. The symbol number counts 0 to 13, then the
 slot counts to 2^``SLOT_CONFIG`` - 1, the subframe 0 to 9 and the frame 0 to
-255, each wrapping to zero. The first strobe leaves the timer one cycle
-after the write that sets the bit and reaches every lane port four cycles
-later. A new ``SYM_PERIOD`` takes effect after the next strobe. Clearing the
-bit stops the strobes, and setting it again restarts from frame 0. ``sym_*`` hold the number of the last strobe
-until the next one.
+255, each wrapping to zero. A slot at or above a lowered ``SLOT_CONFIG``'s
+last slot wraps to 0 at the end of that slot. The first strobe leaves the
+timer one cycle after the write that sets the bit and reaches every lane port
+four cycles later. A new ``SYM_PERIOD`` takes effect after the next strobe.
+Clearing the bit stops the strobes, and setting it again restarts from
+frame 0. ``sym_*`` hold the number of the last strobe until the next one.
 
 Hub to lane
 ~~~~~~~~~~~
@@ -342,15 +346,19 @@ counter that it clears counts, from zero, the events of cycle h + 1 on, and a
 new ``LANE_CTRL`` applies to the strobes on the lane's ``sym_strobe`` from
 cycle h + 1 on. The lane takes a strobe one cycle after it is on
 ``sym_strobe``, so a strobe there in cycle h is counted after the clear of a
-write in cycle h, and one in cycle h - 1 is cleared.
+write in cycle h, and one in cycle h - 1 is cleared. ``LANE_CTRL`` bit 0 acts
+on ``iq_in`` from cycle h + 3. After a write that clears it, beats can still be
+taken in cycles h + 1 and h + 2, and after one that sets it, the first beat can
+be taken in cycle h + 3.
 
 Lane registers
 ~~~~~~~~~~~~~~
 
 Offsets 0x000 to 0x1FF are registers and 0x200 to 0x3FF the section table.
 Counters are 32 bits, count events of one kind, wrap at 2^32, and clear to
-zero on a write of any value. An event in the cycle of the clearing write is
-still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as zero.
+zero on a write of any value. For a clearing write with ``hub_req`` in
+cycle h, an event in cycle h + 1 is still counted, so the counter then reads 1.
+Unlisted offsets below 0x200 read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +377,9 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``LANE_CTRL``
      - RW
      - 0
-     - bit 0 downlink enable, bit 1 uplink enable, bit 2 C-plane enable,
-       bit 3 VLAN tag on egress
+     - bit 0 downlink enable, bit 1 uplink enable, which gates the parser
+       alone (sets open and readouts run whatever its value), bit 2 C-plane
+       enable, bit 3 VLAN tag on egress
    * - 0x002
      - ``ETH_DST_HI``
      - RW
@@ -420,7 +429,8 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``UL_DROP_FORMAT``
      - counter
      - 0
-     - frames dropped for their Ethernet, eCPRI or O-RAN header
+     - frames dropped for their Ethernet, eCPRI or O-RAN header, including a
+       frame that ends inside its headers
    * - 0x012
      - ``UL_DROP_WINDOW``
      - counter
@@ -435,7 +445,8 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``UL_DROP_PRB``
      - counter
      - 0
-     - PRBs dropped for an index of 273 or more
+     - PRBs dropped for an index of 273 or more, counted when the PRB is
+       dropped, whatever the end of its frame
    * - 0x015
      - ``UL_LATE``
      - counter
@@ -450,7 +461,8 @@ still counted, so the counter then reads 1. Unlisted offsets below 0x200 read as
      - ``UL_DUP_PRB``
      - counter
      - 0
-     - PRBs discarded because the PRB was already written
+     - PRBs discarded because the PRB was already written, counted when the
+       PRB is discarded, whatever the end of its frame
    * - 0x018
      - ``UL_ZERO_READOUT``
      - counter
@@ -535,7 +547,7 @@ table sees each entry either wholly before or wholly after a write to it.
      - first symbol of the section
    * - 26:23
      - ``num_symbol``
-     - number of symbols (0 describes no symbol)
+     - number of symbols, 1 to 14 in an enabled entry
    * - 22:11
      - ``re_mask``
      - ``reMask``
@@ -628,7 +640,9 @@ beats form a PRB. ``iq_in_last`` on the first beat of a PRB ends the symbol
 with that PRB's second half taken as zero. The number of the symbol is taken
 from ``sym_*`` as last strobed, in the cycle its first beat is accepted, and
 travels with its PRBs into every U-plane header, so data that waits behind a
-strobe keeps its own symbol number.
+strobe keeps its own symbol number. A first beat accepted in the cycle in which
+a strobe is on ``sym_strobe`` takes that strobe's number. Before the first
+strobe after a core reset, the lane takes frame, subframe, slot and symbol 0.
 
 The compressor never stalls once a PRB has entered it. The second beat of a
 PRB reaches the lane's input register one cycle after its transfer, and the
@@ -639,8 +653,9 @@ be in flight, so the latency never varies.
 For each symbol the U-plane builder walks the section table and sends one
 U-plane message for each downlink entry that applies to the symbol, in table
 order, taking the next ``num_prb`` compressed PRBs of the symbol. When the
-symbol's IQ ends before its sections are full, the rest of each open section
-is sent as PRBs of zeros (exponent 0), and ``DL_SHORT`` counts the symbol.
+symbol's IQ ends before its sections are full, the rest of every section of
+the symbol that is not full, begun or not, is sent as PRBs of zeros
+(exponent 0), and ``DL_SHORT`` counts the symbol.
 PRBs of a symbol beyond its sections are dropped and counted in ``DL_EXTRA``.
 A symbol with no downlink section drops all its PRBs.
 
@@ -653,9 +668,9 @@ number is captured at the strobe. A strobe during a walk waits and starts a
 new walk once the old walk has ended and its last message has been built.
 Only one strobe waits: a further strobe replaces the waiting one, which then
 gets no walk and no message, and ``DL_CPLANE_LOST`` counts it. The walk of a
-waiting strobe begins in the first cycle in which the last beat of the
-previous walk's last message stands in the builder's output register, offered
-to the egress, so back-pressure on ``mac_tx`` delays it. A strobe taken in the
+waiting strobe begins in the cycle after the one in which the first beat of
+the previous walk's last message is first offered on ``mac_tx``, or when that
+walk has read its last entry if that is later. A strobe taken in the
 cycle in which the waiting strobe's walk begins replaces nothing. That walk
 begins with the earlier number, and the new strobe waits. Whatever the
 timing, from a core reset on, with no clearing write, ``DL_CPLANE_LOST``
@@ -673,32 +688,39 @@ clears ``DL_CPLANE_LOST``.
 273 PRBs). The VLAN bit is sampled when a message starts. Sequence numbers
 advance when a message's last beat is built. Unused bytes of the last beat of
 a U-plane message are undefined, and the pad bytes of a C-plane message are
-zero. Two U-plane messages in a row have one idle cycle between them.
+zero. When no beat of a U-plane message waited on ``mac_tx_ready``, the next
+U-plane message follows after at least one idle cycle. After back-pressure it
+can follow at once.
 
 ``DL_PRBS`` counts a PRB when it enters the compressed PRB register, zero PRBs
 of a short symbol excepted. ``DL_UPLANE`` and ``DL_CPLANE`` count a message
-when its last beat is transferred, ``DL_SHORT`` counts a symbol at its first
-zero PRB and ``DL_EXTRA`` counts every dropped PRB. ``DL_CPLANE_LOST``
-counts in the cycle in which the lane takes the replacing strobe, one cycle
-after it is on the lane's ``sym_strobe``. Clearing
-``LANE_CTRL`` bit 0 only stops the lane taking beats, and a U-plane message already started
-waits for its PRBs, holding the egress, until the symbol's IQ ends.
+in the cycle after its last beat is transferred, ``DL_SHORT`` counts a symbol
+at its first zero PRB and ``DL_EXTRA`` counts every dropped PRB.
+``DL_CPLANE_LOST`` counts in the cycle in which the lane takes the replacing
+strobe, one cycle after it is on the lane's ``sym_strobe``. Clearing
+``LANE_CTRL`` bit 0 only stops the lane taking beats, and a U-plane message
+already started waits for its PRBs, holding the egress, until the symbol's IQ
+ends.
 
 A symbol's table walk starts in the cycle after its first beat is in the
-input register, and reads one entry a cycle when the port is free. The
-U-plane builder starts a message as soon as the first PRB of its section is
-in the compressed PRB register and its table entry has been read. With the
-egress idle, no C-plane message waiting or C-plane walk under way, no table
-access from the register port and ``mac_tx_ready`` high, the first beat of
-a symbol's first message is on ``mac_tx_data`` E_DL = 3 cycles after the
-PRB entered the register when the section stands at table entry 0, 1 or 2.
-A section at a later entry e is found e - 2 cycles after its PRB is ready,
-and its first beat comes that much later. A lane port beat transferred in
-cycle t therefore starts its message in cycle
-t + 1 + L_DL + E_DL + max(0, e - 2) when it is the second beat of the first
-PRB of the symbol's first section, at entry e. A table that keeps each
-symbol's first downlink section among its first three entries gives every
-symbol the same figure.
+input register, and reads one entry a cycle when the port is free. When both
+builders ask for the port in one cycle, the U-plane builder takes it if the
+C-plane builder took it in the cycle before, and the C-plane builder takes it
+otherwise. The U-plane builder starts a message as soon as the first PRB of
+its section is in the compressed PRB register and its table entry has been
+read. With the egress idle, no C-plane message waiting or C-plane walk under
+way, no table access from the register port and ``mac_tx_ready`` high, the
+first beat of a symbol's first message is on ``mac_tx_data`` E_DL = 3 cycles
+after the PRB entered the register when the section stands at table entry 0,
+1 or 2.
+When the symbol's first two beats are transferred in consecutive cycles, a
+section at a later entry e is found e - 2 cycles after its PRB is ready, and
+its first beat comes that much later. With the symbol's first beat transferred
+at the lane port in cycle t1 and the second beat of the first PRB of its first
+section, at entry e, in cycle t, that message therefore starts in cycle
+max(t + 1 + L_DL + E_DL, t1 + L_DL + E_DL + max(e, 2)). A table that keeps
+each symbol's first downlink section among its first three entries gives
+every symbol the figure t + 1 + L_DL + E_DL.
 
 The egress arbiter switches only between whole messages, and gives a waiting
 C-plane message the egress at the next message boundary ahead of U-plane
@@ -712,12 +734,14 @@ transmit path).
 Uplink
 ------
 
-The parser takes frames on ``mac_rx`` while ``LANE_CTRL`` bit 1 is 1. A frame
-is accepted when it has EtherType 0xAEFE (after at most one VLAN tag),
-eCPRI revision 1 with message type 0, O-RAN dataDirection 0 and payloadVersion
-1. Other frames are dropped and counted in ``UL_DROP_FORMAT``. The eCPRI
-payload size is not checked. A frame carries one section, whose PRBs follow
-its section header. Bytes after ``numPrbu`` PRBs are ignored.
+The parser checks and writes frames from ``mac_rx`` while ``LANE_CTRL`` bit 1
+is 1. While bit 1 is 0, frames are taken and dropped without a count. The bit
+is sampled at a frame's first beat. A frame is accepted when it has EtherType
+0xAEFE (after at most one VLAN tag), eCPRI revision 1 with message type 0,
+O-RAN dataDirection 0 and payloadVersion 1. Other frames are dropped and
+counted in ``UL_DROP_FORMAT``. The eCPRI payload size is not checked. A frame
+carries one section, whose PRBs follow its section header. Bytes after
+``numPrbu`` PRBs are ignored.
 
 ``mac_rx_ready`` is low only while the write queue is full, so no header can
 hang the port.
@@ -754,7 +778,9 @@ written and ``mac_rx_last`` has arrived without ``mac_rx_error``.
 ``UL_FRAMES`` then counts the frame. A frame that ends with ``mac_rx_error``,
 or with fewer PRBs than its header states, makes none of its PRBs valid and
 is counted in ``UL_ERROR_FRAMES``. A PRB cut short by the end of a frame is
-never written.
+never written. A frame dropped for its header, symbol or window is counted
+there alone, even when it ends with ``mac_rx_error``. A frame whose PRBs are
+all dropped for their index still commits and counts in ``UL_FRAMES``.
 
 The first frame to write a PRB of a symbol owns it. A later frame's PRB whose
 PRB is valid, or is owned by an earlier frame still being written, is
@@ -777,7 +803,10 @@ been transferred if that is later.
 
 A readout sends PRBs 0 to 272 of its set in order on ``iq_out``, two beats
 each, with ``iq_out_last`` on the last beat. It takes 546 cycles with
-``iq_out_ready`` high, and longer under back-pressure. Readout samples a PRB's
+``iq_out_ready`` high. A beat that finds the output's two skid entries full is
+read again, so under back-pressure ``iq_out_valid`` can be low inside a
+readout in the 8 cycles after a cycle with ``iq_out_ready`` low at the lane's
+ports, and in the 10 cycles after one at the top's ports. Readout samples a PRB's
 valid bit when it issues the PRB's first read and sends zeros for a PRB that is
 not valid, so a PRB is read whole or as zero. A PRB that commits after readout
 has sampled it is counted in ``UL_LATE``. The readout ends and its set closes
@@ -800,9 +829,21 @@ its readout, with a section's traffic sent in full at the MAC rate within its
 symbol, is P = ``UL_READ_DELAY`` + 546 + D, where D = 16 cycles covers the
 parser, decompressor and write queue.
 
+The parser and the write queue can stall, so the uplink counters count a
+frame's events at a cycle that varies within a window. Each event is counted
+no earlier than the second cycle after the beat that carries it is transferred
+on ``mac_rx``, and no later than the 15th cycle after the frame's last beat is
+transferred. The last beat carries the events of ``UL_FRAMES``, ``UL_LATE``
+and ``UL_ERROR_FRAMES``. A clear whose cycle h + 1 falls after the first of
+these cycles and no later than the second may or may not remove the event.
+``UL_ZERO_READOUT`` counts a readout of zeros five cycles before its first
+beat is offered on ``iq_out``, and a discarded readout two cycles after the
+strobe that discards it is on the lane's ``sym_strobe``.
+
 Capture bus
 -----------
 
 ``cap_out_*`` equal ``cap_in_*`` delayed by exactly one cycle, in every lane,
 so the bus crosses the array in eight cycles. The bus is not stalled and has no
-ready. ``cap_out_valid`` is low during a core reset.
+ready. ``cap_out_valid`` is low from the first ``core_clk`` edge after
+``rst_n`` falls.

@@ -257,23 +257,24 @@ no asynchronous reset. ``test_mode`` holds the synchronizer outputs inactive.
 Every clock gate is forced open while its domain is in reset, so gated flops
 see the reset.
 
-Each reset also clears the other domain's half of the hub crossing. That path
-passes through a synchronizer in the other domain which synchronizes assertion
-as well as release, so the flops there are cleared together at one clock edge
-and no reset edge falls inside a setup window. The observable outcome of each
-reset alone is given in the interface specification (section Reset
-behaviour). The mechanism is as follows.
+The core reset also clears the port side of the hub. That path passes
+through a synchronizer on ``ctrl_clk`` which synchronizes assertion as well as
+release, so the flops there are cleared together at one clock edge and no
+reset edge falls inside a setup window. The control reset reaches the port
+side of the hub alone and is not carried into the core domain. The observable
+outcome of each reset alone is given in the interface specification (section
+Reset behaviour). The mechanism is as follows.
 
 * ``rst_n`` alone clears every lane, the strip and the core half of the hub,
   and ends every stream at both ends. The port side of the hub is cleared at
   one ``ctrl_clk`` edge, ``reg_ack`` and ``reg_rdata`` together. An access
   whose ``reg_req`` is still held starts afresh once both halves have left
   reset.
-* ``ctrl_rst_n`` alone clears the port side of the hub, and at one
-  ``core_clk`` edge its core half and the hub stations. The lanes, streams,
-  timer and registers keep running. An acknowledge that was still on its way
-  carries a tag that the hub no longer waits for and is discarded and
-  counted in ``HUB_STALE``.
+* ``ctrl_rst_n`` alone clears the port side of the hub. The core half of the
+  hub, the hub stations, the lanes, streams, timer and registers keep
+  running, so a command that has reached the core half is carried out. Its
+  acknowledge is discarded, and counted in ``HUB_STALE`` when it arrives
+  after the core half has seen the request withdrawn.
 
 The minimum length of either reset is the time for its slowest domain to be
 cleared. It is the sum of the synchronizer that carries the reset into that
@@ -309,20 +310,14 @@ depth) in the core domain.
      - 1 x 4 ns
      - 1 x 4 ns
      - 8 ns
-   * - ``ctrl_rst_n``
-     - core (hub core half and stations)
-     - 2 x 1 ns
-     - 1 x 1 ns
-     - 4 x 1 ns
-     - 7 ns
 
 The specification takes the largest, 16 ns, for both resets. An assertion that
 makes the first synchronizer stage metastable costs at most one more cycle.
 The synchronizer keeps its output asserted for two edges after the input
-rises, which covers it. A ``ctrl_rst_n`` of 16 ns also holds the hub's core half in reset for at least
-15 ``core_clk`` cycles. The longest a lane can take to answer a command that
-has already left the hub is 14 cycles (four station stages out, six cycles in
-the lane, four stages back), so no lane is still busy when the hub resumes.
+rises, which covers it. Because ``ctrl_rst_n`` leaves the core half of the
+hub running, the core half waits for a lane's answer to a command already
+sent before it takes the next access, so no lane is still busy with an
+earlier command when the port side resumes.
 
 Floorplan
 ---------
