@@ -14,7 +14,6 @@ proc um {dbu} {
 }
 
 # scan flops
-# they replace the plain flops before the outline is sized, so that the utilization counts them
 source $::env(FLOW_DIR)/scan.tcl
 replace_scan_flops
 
@@ -70,17 +69,13 @@ foreach half {{0 2} {1 3}} gap [list $column 0] {
 }
 
 # outline
-# the core height gives the cells and macros the target utilization over the row's width, in whole rows
-set utilization 0.53
+# the core height is the one that the RTL freeze's netlist gave at 53% utilization of cells and macros, in whole
+# rows, and stays fixed since, so that later RTL changes move the utilization and not the lane's abstract
 set core_margin 1.08
 set row_height 0.27
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+set core_rows 536
 set core_width $x
-set core_height [expr {ceil($area / $utilization / $core_width / $row_height) * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
