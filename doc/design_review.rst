@@ -190,10 +190,11 @@ lane-r7 and top-r10.
        An ``rst_n`` alone likewise clears part of ``reg_rdata`` while
        ``reg_ack`` is high.
      - high
-     - A reset that clears flops in the other clock domain passes through a
-       synchronizer there that synchronizes assertion as well as release, so
-       those flops clear together at one edge. Its cycles are counted in the
-       16 ns minimum reset length.
+     - The core reset, the one reset that clears flops in the other clock
+       domain (the hub's port side), passes through a synchronizer there that
+       synchronizes assertion as well as release, so those flops clear
+       together at one edge. Its cycles are counted in the 16 ns minimum
+       reset length. The control reset is not carried into the core domain.
      - ``reset_sweep`` asserts each reset alone and both together, for 16 ns,
        at every cycle offset of a register access. ``reset_ctrl`` repeats
        ``ctrl_rst_n`` alone during lane writes, reads and table writes.

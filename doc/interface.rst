@@ -419,7 +419,9 @@ Unlisted offsets below 0x200 read as zero.
      - ``LANE_STATUS``
      - RO
      - 0
-     - bit 0 set 0 open, bit 1 set 1 open, bit 2 readout active
+     - bit 0 set 0 open, bit 1 set 1 open, bit 2 readout active (from 5
+       cycles before a readout's first beat is offered to the cycle in which
+       its last beat is transferred)
    * - 0x010
      - ``UL_FRAMES``
      - counter
@@ -747,15 +749,15 @@ carries one section, whose PRBs follow its section header. Bytes after
 hang the port.
 
 The grid has two symbol sets. Symbol s (``symbolId``) is placed in set
-s mod 2. A set holds one symbol at a time, from the cycle in which it opens
-for that symbol until the readout of that symbol ends, and is open while it
-holds one. The strobe that starts symbol s asks for the set of s. The set
-opens for s once all of the following hold, and otherwise at the first cycle
-in which they do: the set holds no symbol, no queued word or accepted frame
-of the symbol that it held before is still arriving, and the readout of s has
-not begun. A later strobe for the same set takes the place of a request that
-is still waiting, so the set never opens for the earlier symbol. Opening
-clears the set's valid bits.
+s mod 2. Each strobe requests the set of the symbol that it starts. A set
+holds one request at a time, from the cycle in which it opens for it until
+the readout of that request ends, and is open while it holds one. The set
+opens for a request once all of the following hold, and otherwise at the
+first cycle in which they do: the set holds no request, no queued word or
+accepted frame of the request that it held before is still arriving, and the
+readout of the new request has not begun. A later strobe for the same set
+takes the place of a request that is still waiting, so the set never opens
+for the earlier one. Opening clears the set's valid bits.
 
 A section is accepted when its ``symbolId`` is the current symbol (the last
 strobed ``sym_symbol``) or the one before it (modulo 14), and its set holds
@@ -763,10 +765,12 @@ that ``symbolId``. Other sections are dropped and counted in
 ``UL_DROP_WINDOW``, and sections with a ``symbolId`` above 13 in
 ``UL_DROP_SYMBOL``. PRBs with an index of 273 or more are dropped and counted
 in ``UL_DROP_PRB``, one count each, while the frame's other PRBs are kept. A
-``numPrbu`` of 0 means 273. A set is known by its ``symbolId`` alone, so after
-a timer restart a frame for the new symbol 0 that arrives while set 0 still
-holds the symbol 0 strobed before the restart is written to that older
-symbol and read out with it.
+``numPrbu`` of 0 means 273. Frames find their set by ``symbolId`` alone, so a
+frame whose ``symbolId`` equals that of an older symbol that its set still
+holds is written to the older symbol and read out with it. This happens to a
+frame for the new symbol 0 after a timer restart while set 0 still holds the
+symbol 0 strobed before the restart, and to frames 14 symbols after a symbol
+whose readout is still waiting.
 
 A PRB is decompressed to 12 REs and written to its set as three 128-bit words
 (REs 0 to 3, 4 to 7 and 8 to 11, RE k of a word in bits [32k+31:32k] in the
@@ -789,17 +793,20 @@ then fails is released, is not valid, and may be written by a later frame. A
 valid PRB therefore always holds the data of the first frame that committed
 it.
 
-Every strobe asks for one readout, that of the symbol that the strobe before
-it started. The first strobe after a core reset asks for the readout of a
-symbol that no set holds, which is sent as zeros. The strobe that restarts
-the timer asks for the readout of the symbol that was in progress, so the
-PRBs committed to it are read out. Readouts run one at a time in the order of
-their strobes. A readout begins when ``UL_READ_DELAY`` cycles have passed since
-its strobe, counted with the value that the register held at the strobe, and
-the readout before it has ended. With a strobe on the lane's ``sym_strobe`` in
-cycle t and that value d, the readout's first beat is offered on ``iq_out`` in
-cycle t + 8 + d, or 7 cycles after the last beat of the readout before it has
-been transferred if that is later.
+Every strobe asks for one readout, that of the set request that the strobe
+before it made. The readout is matched to that request, not to a symbol
+number. The first strobe after a core reset has no request before it, and its
+readout is sent as zeros. The strobe that restarts the timer asks for the
+readout of the symbol that was in progress, so the PRBs committed to it are
+read out. Readouts run one at a time in the order of their strobes. A readout
+begins when ``UL_READ_DELAY`` cycles have passed since its strobe and the
+readout before it has ended. The delay is the value that the register holds
+in the cycle after the strobe is on ``sym_strobe``, so a write with
+``hub_req`` in the strobe's cycle applies to it. With a strobe on the lane's
+``sym_strobe`` in cycle t and that value d, the readout begins in cycle
+t + 2 + d, or in the cycle after the last beat of the readout before it has
+been transferred if that is later, and its first beat is offered on
+``iq_out`` 6 cycles after it begins.
 
 A readout sends PRBs 0 to 272 of its set in order on ``iq_out``, two beats
 each, with ``iq_out_last`` on the last beat. It takes 546 cycles with
@@ -810,24 +817,28 @@ ports, and in the 10 cycles after one at the top's ports. Readout samples a PRB'
 valid bit when it issues the PRB's first read and sends zeros for a PRB that is
 not valid, so a PRB is read whole or as zero. A PRB that commits after readout
 has sampled it is counted in ``UL_LATE``. The readout ends and its set closes
-when the last beat has been transferred. A readout whose set does not hold its
-symbol when it begins is sent as zeros and counted in ``UL_ZERO_READOUT``, and
-a set still waiting to open for that symbol then stays closed.
+when the last beat has been transferred. A readout whose set has not opened
+for its request when it begins is sent as zeros and counted in
+``UL_ZERO_READOUT``, and its request, if still waiting, is withdrawn.
 
-At most eight readouts wait to begin. A set holds its symbol until that
-symbol's readout ends, so at most four of them can be readouts of a set that
-holds or waits for its symbol, and only readouts of zeros pile up, when
-readouts are asked for faster than they run. A readout counts as one of
-zeros once its set neither holds nor waits to open for its symbol. A request
-that finds eight waiting is discarded if it is a readout of zeros. Otherwise the newest waiting
-readout of zeros is discarded in its place. A discarded readout sends no beats
-and is counted in ``UL_ZERO_READOUT``. A readout of a set that holds committed
-PRBs is never discarded.
+At most eight readouts wait to begin. A set holds its request until that
+request's readout ends, so at most four of them can be readouts of a request
+that a set holds or that still waits, one of each kind for each set, and only
+readouts of zeros pile up, when readouts are asked for faster than they run.
+A readout counts as one of zeros once its request has been replaced or
+withdrawn, or when it had none. A strobe's replacement of a waiting request
+applies before its own readout request is placed. A request that finds eight
+waiting is discarded if it is a readout of zeros. Otherwise the newest
+waiting readout of zeros is discarded in its place. A discarded readout sends
+no beats and is counted in ``UL_ZERO_READOUT``. A readout of a set that holds
+committed PRBs is never discarded.
 
-The shortest symbol period P for which every accepted PRB is written before
-its readout, with a section's traffic sent in full at the MAC rate within its
-symbol, is P = ``UL_READ_DELAY`` + 546 + D, where D = 16 cycles covers the
-parser, decompressor and write queue.
+With ``UL_READ_DELAY`` at 32 or more and a section's traffic sent in full at
+the MAC rate within its symbol, a symbol period P of at least
+``UL_READ_DELAY`` + 546 + D, where D = 16 cycles covers the parser,
+decompressor and write queue, lets every accepted PRB be written before its
+readout and every set open at its own strobe. A shorter delay can leave the
+last PRBs of a symbol unwritten when readout samples PRB 0.
 
 The parser and the write queue can stall, so the uplink counters count a
 frame's events at a cycle that varies within a window. Each event is counted

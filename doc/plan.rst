@@ -250,8 +250,10 @@ Resets
 
 ``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
 are active low. In its own domain each is asserted asynchronously and released
-through a two-stage synchronizer (one in each lane and one in the top for
-``rst_n``, one in the top for ``ctrl_rst_n``). Every other flop resets
+through a two-stage synchronizer (one in each lane and two in series in the
+top for ``rst_n``, one in the top for ``ctrl_rst_n``). The second of the top's
+core synchronizers holds the strip, so that it leaves reset in the same cycle
+as the lanes' units behind their own synchronizers. Every other flop resets
 synchronously from a synchronizer output, because the ASAP7 scan flops have
 no asynchronous reset. ``test_mode`` holds the synchronizer outputs inactive.
 Every clock gate is forced open while its domain is in reset, so gated flops
@@ -369,8 +371,10 @@ of 0.27 um, 140.13 um, which agrees with the equation to within 0.5 um. With
 the margins the lane is 227.83 x 142.29 um. The macro row takes 84 um of the
 core height and the north and south bands share the other 56 um. Each
 0.01 um² of average cell area moves the height by about 2.2 um, so the height
-is set again from the same equation, and the ratio checked, once the first
-synthesis has measured the cell area.
+was set again from the same equation, and the ratio checked, with the cell
+area of the netlist at RTL freeze: 536 rows, 144.72 um, for a lane of
+227.83 x 146.88 um (33,463 um²). The floorplan keeps that height since, so
+that later RTL changes move the utilization and not the lane's abstract.
 
 .. list-table:: Lane pins
    :header-rows: 1
@@ -555,17 +559,22 @@ Symbol period and throughput
 ----------------------------
 
 A set opens for a new symbol only after the readout, the queued words and the
-accepted frames of its old symbol have all ended. The readout of symbol s
-starts ``UL_READ_DELAY`` cycles after the strobe of symbol s+1 and takes 546
-cycles at full rate. The specification gives the shortest symbol period for
-which every accepted PRB is written before its readout, with a section's
-traffic sent in full at the MAC rate within its symbol, as
+accepted frames of its old symbol have all ended. Every strobe asks for the
+readout of the symbol that the strobe before it started, and readouts wait in
+a queue of eight and run in order, each ``UL_READ_DELAY`` cycles after its own
+strobe at the earliest. A readout takes 546 cycles at full rate. With
+``UL_READ_DELAY`` at 32 or more, the specification gives the symbol period
+for which every accepted PRB is written before its readout and every set
+opens at its own strobe, with a section's traffic sent in full at the MAC
+rate within its symbol, as
 
-   P = ``UL_READ_DELAY`` + 546 + D, with D = 16
+   P >= ``UL_READ_DELAY`` + 546 + D, with D = 16
 
 which is 594 cycles at the reset value of 32. Under ``iq_out`` back-pressure
-the readout takes longer, and sections that arrive before their set has
-opened are dropped and counted.
+the readout takes longer, sets open late, and sections that arrive before
+their set has opened are dropped and counted. Only readouts of zeros, whose
+sets never opened, can pile up beyond the two sets, and the queue discards
+the newest of them when eight wait.
 
 Each direction carries one PRB every two cycles, 500 PRBs per 1,000 cycles,
 while bank conflicts fit the queue. The figures are measured within one
