@@ -65,7 +65,12 @@
       "+test=reset_core +seed=9",
       "+test=reset_ctrl,reset_sweep +seed=10",
       "+test=reset_sweep,reset_ctrl,cplane_strobes +seed=11 +ctrl_ps=4016 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_core +seed=12 +ctrl_ps=3988 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_core +seed=12 +ctrl_ps=3988 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=readout_order +seed=13",
+      "+test=readout_backlog +seed=14",
+      "+test=long_delay +seed=15",
+      "+test=timer_restart +seed=16",
+      "+test=readout_limit +seed=17"
     ]
   },
   "spec": "doc/interface.rst",

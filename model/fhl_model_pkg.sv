@@ -611,6 +611,7 @@ package fhl_model_pkg;
     longint          header_cycle;
     longint          end_cycle;
     longint          target;
+    longint          nominal;
     bit              has_target;
     accept_t         accept;
     bit              seen_data;
@@ -641,20 +642,50 @@ package fhl_model_pkg;
   } span_t;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int WAITING_READOUTS = 8;
+
+  typedef enum int {OPEN_NO, OPEN_YES, OPEN_MAYBE} open_t;
 
   // one lane's grid, judged against what the bench saw at the ports
   class uplink_model;
     int                lane;
-    int                period;
-    int                read_delay;
-    bit                timer_known;
-    longint            strobe_lo;
-    longint            strobe_hi;
-    longint            readout_first[longint];
+    longint            now;
+
+    // timer runs since the last core reset. symbols are numbered from the first strobe after the reset on and
+    // across every restart, so that each strobe asks for the readout of the number before its own.
+    longint            run_base[$];
+    longint            run_exact[$];
+    longint            run_lo[$];
+    longint            run_hi[$];
+    int                run_period[$];
+    longint            run_final[$];
+    longint            delay_from[$];
+    int                delay_value[$];
+
+    // readouts, with times at the top port. a readout is known by the symbol whose set request it reads.
+    longint            waiting[$];
+    longint            discarded[longint];
+    longint            next_request;
+    longint            readout_ready[longint];
+    longint            readout_offered[longint];
     longint            readout_last[longint];
-    bit                readout_slow[longint];
-    longint            first_readout;
-    bit                first_readout_known;
+    longint            readout_begin_lo[longint];
+    longint            readout_begin_hi[longint];
+    longint            readout_end_lo[longint];
+    longint            readout_end_hi[longint];
+    longint            previous_end;
+    longint            previous_end_lo;
+    longint            previous_end_hi;
+    longint            begun_unjudged[$];
+    int                discards_judged;
+    int                doubts;
+    string             doubt_text;
+    open_t             open_memo[longint];
+    longint            open_memo_lo[longint];
+    longint            open_memo_hi[longint];
+    bit                memo_final[longint];
+    longint            memo_now;
+
     uplink_frame_info  frames[$];
     prb_claims         claims[longint];
     int                observed[longint];
@@ -671,26 +702,50 @@ package fhl_model_pkg;
     int release_max = 40;
     int end_before = 4;
     int end_after = 8;
-    int readout_reach = 24;
+    int begin_before = 12;
 
     function new(int lane_number);
       lane = lane_number;
+      errors = 0;
       clear();
     endfunction
 
+    // a core reset
     function void clear();
-      timer_known = 0;
-      first_readout_known = 0;
-      readout_first.delete();
+      now = 0;
+      run_base.delete();
+      run_exact.delete();
+      run_lo.delete();
+      run_hi.delete();
+      run_period.delete();
+      run_final.delete();
+      delay_from.delete();
+      delay_value.delete();
+      delay_from.push_back(-NEVER);
+      delay_value.push_back(32);
+      waiting.delete();
+      discarded.delete();
+      next_request = 0;
+      readout_ready.delete();
+      readout_offered.delete();
       readout_last.delete();
-      readout_slow.delete();
+      readout_begin_lo.delete();
+      readout_begin_hi.delete();
+      readout_end_lo.delete();
+      readout_end_hi.delete();
+      previous_end = NEVER;
+      previous_end_lo = NEVER;
+      previous_end_hi = NEVER;
+      begun_unjudged.delete();
+      discards_judged = 0;
+      doubts = 0;
+      doubt_text = "";
+      forget();
       frames.delete();
       claims.delete();
       observed.delete();
       observed_cycle.delete();
       sample_lo.delete();
-      errors = 0;
-      messages.delete();
     endfunction
 
     function void fail(string text);
@@ -698,93 +753,457 @@ package fhl_model_pkg;
       messages.push_back($sformatf("lane %0d: %s", lane, text));
     endfunction
 
-    function void timer_start(longint earliest, longint latest, int symbol_period, int delay);
-      timer_known = 1;
-      strobe_lo = earliest;
-      strobe_hi = latest;
-      period = symbol_period;
-      read_delay = delay;
+    function void doubt(string text);
+      doubts++;
+      if (doubt_text == "") begin
+        doubt_text = text;
+      end
     endfunction
 
-    function longint strobe_early(longint symbol_index);
-      return strobe_lo + symbol_index * period;
-    endfunction
+    // timer runs
 
-    function longint strobe_late(longint symbol_index);
-      return strobe_hi + symbol_index * period;
-    endfunction
-
-    static function longint key(longint symbol_index, int prb);
-      return (symbol_index + 16) * 512 + prb;
-    endfunction
-
-    function bit readout_expected(longint symbol_index);
-      return symbol_index >= (first_readout_known ? first_readout : -1);
-    endfunction
-
-    // a set opens after the readout two symbols back and that symbol's frames
-    function longint open_early(longint symbol_index);
-      longint value;
-      value = strobe_early(symbol_index);
-      if (readout_expected(symbol_index - 2)) begin
-        if (!readout_last.exists(symbol_index - 2)) begin
-          return NEVER;
+    // a run whose first strobe is on sym_strobe in cycle first, known to a cycle from the TIMER_CTRL write
+    function void timer_start(longint first, int symbol_period);
+      longint base;
+      base = 0;
+      if (run_base.size() > 0) begin
+        if (run_final[$] == NEVER) begin
+          fail("the timer was started again while it ran");
+          run_final[$] = (first - run_exact[$]) / run_period[$];
         end
-        if (readout_last[symbol_index - 2] - end_before > value) begin
-          value = readout_last[symbol_index - 2] - end_before;
+        base = run_base[$] + run_final[$] + 1;
+      end
+      run_base.push_back(base);
+      run_exact.push_back(first);
+      run_lo.push_back(first);
+      run_hi.push_back(first);
+      run_period.push_back(symbol_period);
+      run_final.push_back(NEVER);
+    endfunction
+
+    // bounds on the current run's strobes that the frame windows are judged with
+    function void timer_window(longint earliest, longint latest);
+      run_lo[$] = earliest;
+      run_hi[$] = latest;
+    endfunction
+
+    // index of the current run's last strobe, -1 when it had none
+    function void timer_stop(longint last);
+      run_final[$] = last;
+    endfunction
+
+    function void delay_change(longint from, int value);
+      delay_from.push_back(from);
+      delay_value.push_back(value);
+    endfunction
+
+    function int delay_at(longint at);
+      for (int i = delay_from.size() - 1; i > 0; i--) begin
+        if (delay_from[i] <= at) begin
+          return delay_value[i];
         end
       end
-      return value;
+      return delay_value[0];
     endfunction
 
-    function longint open_late(longint symbol_index);
-      longint value;
+    function int run_of(longint symbol);
+      for (int r = run_base.size() - 1; r >= 0; r--) begin
+        if (symbol >= run_base[r]) begin
+          if (run_final[r] == NEVER || symbol <= run_base[r] + run_final[r]) begin
+            return r;
+          end
+          return -1;
+        end
+      end
+      return -1;
+    endfunction
+
+    // the strobe that starts a symbol, on the lane's sym_strobe
+    function longint strobe_exact(longint symbol);
+      int r;
+      r = run_of(symbol);
+      return r < 0 ? NEVER : run_exact[r] + (symbol - run_base[r]) * run_period[r];
+    endfunction
+
+    function longint strobe_early(longint symbol);
+      int r;
+      r = run_of(symbol);
+      return r < 0 ? NEVER : run_lo[r] + (symbol - run_base[r]) * run_period[r];
+    endfunction
+
+    function longint strobe_late(longint symbol);
+      int r;
+      r = run_of(symbol);
+      return r < 0 ? NEVER : run_hi[r] + (symbol - run_base[r]) * run_period[r];
+    endfunction
+
+    function int symbol_id(longint symbol);
+      int r;
+      r = run_of(symbol);
+      return r < 0 ? -1 : int'((symbol - run_base[r]) % SYMBOLS_PER_SLOT);
+    endfunction
+
+    function int set_of(longint symbol);
+      return symbol_id(symbol) < 0 ? -1 : symbol_id(symbol) % 2;
+    endfunction
+
+    function string symbol_name(longint symbol);
+      int r;
+      r = run_of(symbol);
+      if (symbol < 0) begin
+        return "-1 (none since rst_n)";
+      end
+      if (r < 0 || r == run_base.size() - 1) begin
+        return $sformatf("%0d", r < 0 ? symbol : symbol - run_base[r]);
+      end
+      return $sformatf("%0d of an earlier timer run", symbol - run_base[r]);
+    endfunction
+
+    static function longint key(longint symbol, int prb);
+      return (symbol + 16) * 512 + prb;
+    endfunction
+
+    // the next strobe that asks for the same set, NEVER while none is known
+    function longint next_same_set(longint symbol);
+      for (longint other = symbol + 1; other <= symbol + 4; other++) begin
+        if (run_of(other) < 0) begin
+          return NEVER;
+        end
+        if (set_of(other) == set_of(symbol)) begin
+          return other;
+        end
+      end
+      return NEVER;
+    endfunction
+
+    function longint previous_same_set(longint symbol);
+      for (longint other = symbol - 1; other >= 0 && other >= symbol - 4; other--) begin
+        if (set_of(other) == set_of(symbol)) begin
+          return other;
+        end
+      end
+      return -1;
+    endfunction
+
+    // the first later strobe after which the symbol is neither the current one nor the one before
+    function longint window_end(longint symbol);
+      int id;
+      int other_id;
+      id = symbol_id(symbol);
+      for (longint other = symbol + 1; other <= symbol + 3; other++) begin
+        if (run_of(other) < 0) begin
+          return NEVER;
+        end
+        other_id = symbol_id(other);
+        if (id != other_id && id != (other_id + SYMBOLS_PER_SLOT - 1) % SYMBOLS_PER_SLOT) begin
+          return other;
+        end
+      end
+      return NEVER;
+    endfunction
+
+    // set opening
+
+    // results that depend on the cycle or on the frames sent so far are kept only until either changes
+    function void forget();
+      open_memo.delete();
+      open_memo_lo.delete();
+      open_memo_hi.delete();
+      memo_final.delete();
+    endfunction
+
+    function void forget_transient();
+      foreach (open_memo[symbol]) begin
+        if (!memo_final[symbol]) begin
+          open_memo.delete(symbol);
+          open_memo_lo.delete(symbol);
+          open_memo_hi.delete(symbol);
+          memo_final.delete(symbol);
+        end
+      end
+    endfunction
+
+    function open_t remember(longint symbol, open_t state, longint lo, longint hi, bit settled);
+      open_memo[symbol] = state;
+      open_memo_lo[symbol] = lo;
+      open_memo_hi[symbol] = hi;
+      memo_final[symbol] = settled;
+      return state;
+    endfunction
+
+    // whether the set of a symbol opened for its request, and in which cycle at the lane. the request is placed
+    // when the lane takes the strobe, a cycle after it is on sym_strobe. it can open from the cycle after the last
+    // beat of the set's last holder was transferred, once that holder's frames are committed, and never in or
+    // after the cycle in which a later strobe for the set is taken or its own readout begins.
+    function open_t open_state(longint symbol, output longint lo, output longint hi);
+      longint holders[$];
+      longint holder;
+      longint free_lo;
+      longint free_hi;
+      longint held_lo;
+      longint held_hi;
       longint opening;
-      value = strobe_late(symbol_index);
-      if (readout_expected(symbol_index - 2)) begin
-        if (!readout_last.exists(symbol_index - 2)) begin
-          return NEVER;
-        end
-        if (readout_last[symbol_index - 2] + end_after > value) begin
-          value = readout_last[symbol_index - 2] + end_after;
-        end
+      longint replaced;
+      longint deadline_lo;
+      longint deadline_hi;
+      bit sure;
+      open_t state;
+      if (memo_now != now) begin
+        forget_transient();
+        memo_now = now;
       end
-      // only frames of the old symbol that began before the set could open can hold it
-      opening = value;
-      foreach (frames[i]) begin
-        if (frames[i].has_target && frames[i].target == symbol_index - 2 && frames[i].accept != ACCEPT_NO
-            && frames[i].header_cycle < opening) begin
-          if (frames[i].end_cycle + commit_max > value) begin
-            value = frames[i].end_cycle + commit_max;
+      if (open_memo.exists(symbol)) begin
+        lo = open_memo_lo[symbol];
+        hi = open_memo_hi[symbol];
+        return open_memo[symbol];
+      end
+      lo = NEVER;
+      hi = NEVER;
+      if (symbol < 0 || run_of(symbol) < 0 || strobe_exact(symbol) >= now) begin
+        return OPEN_NO;
+      end
+      free_lo = NEVER;
+      free_hi = -NEVER;
+      sure = 0;
+      holder = previous_same_set(symbol);
+      while (holder >= 0 && !sure) begin
+        state = open_state(holder, held_lo, held_hi);
+        if (state != OPEN_NO) begin
+          holders.push_back(holder);
+          if (readout_end_lo.exists(holder)) begin
+            free_lo = readout_end_lo[holder] + 1 < free_lo ? readout_end_lo[holder] + 1 : free_lo;
+            free_hi = readout_end_hi[holder] + 1 > free_hi ? readout_end_hi[holder] + 1 : free_hi;
+          end else begin
+            free_lo = now - 2 < free_lo ? now - 2 : free_lo;
+            free_hi = NEVER;
+          end
+          sure = state == OPEN_YES;
+        end
+        holder = previous_same_set(holder);
+      end
+      if (!sure) begin
+        free_lo = -NEVER;
+      end
+      lo = strobe_exact(symbol) + 1 > free_lo ? strobe_exact(symbol) + 1 : free_lo;
+      hi = strobe_exact(symbol) + 2 > free_hi ? strobe_exact(symbol) + 2 : free_hi;
+
+      // only frames of an old holder that began before the set could open can hold it
+      opening = hi;
+      if (hi < NEVER) begin
+        foreach (frames[i]) begin
+          foreach (holders[k]) begin
+            if (frames[i].has_target && frames[i].nominal == holders[k] && frames[i].header_cycle < opening
+                && frames[i].end_cycle + commit_max > hi) begin
+              hi = frames[i].end_cycle + commit_max;
+            end
           end
         end
       end
-      return value;
+
+      if (readout_begin_lo.exists(symbol)) begin
+        deadline_lo = readout_begin_lo[symbol];
+        deadline_hi = readout_begin_hi[symbol];
+      end else begin
+        deadline_lo = now - begin_before;
+        deadline_hi = NEVER;
+      end
+      replaced = next_same_set(symbol);
+      if (replaced != NEVER && strobe_exact(replaced) + 1 < deadline_lo) begin
+        deadline_lo = strobe_exact(replaced) + 1;
+      end
+      if (replaced != NEVER && strobe_exact(replaced) < now && strobe_exact(replaced) + 1 < deadline_hi) begin
+        deadline_hi = strobe_exact(replaced) + 1;
+      end
+      if (hi < deadline_lo) begin
+        return remember(symbol, OPEN_YES, lo, hi, hi < now - end_after);
+      end
+      if (lo >= deadline_hi) begin
+        lo = NEVER;
+        hi = NEVER;
+        return remember(symbol, OPEN_NO, lo, hi, 1);
+      end
+      return remember(symbol, OPEN_MAYBE, lo, hi, 0);
     endfunction
 
-    function longint close_early(longint symbol_index);
-      if (readout_last.exists(symbol_index)) begin
-        return readout_last[symbol_index] - end_before;
+    function longint close_early(longint symbol);
+      if (readout_last.exists(symbol)) begin
+        return readout_last[symbol] - end_before;
       end
       return NEVER;
     endfunction
 
-    function longint close_late(longint symbol_index);
-      if (readout_last.exists(symbol_index)) begin
-        return readout_last[symbol_index] + end_after;
+    function longint close_late(longint symbol);
+      if (readout_last.exists(symbol)) begin
+        return readout_last[symbol] + end_after;
       end
       return NEVER;
     endfunction
 
-    // symbol whose sections a header names, if any could be accepted
-    function bit target_symbol(int symbol_id, longint header_cycle, output longint target);
-      longint current;
-      if (!timer_known || header_cycle < strobe_lo) begin
+    // readout requests
+
+    // a readout of zeros, as seen by the request of a strobe: its set neither holds nor waits to open for it
+    function bit zeros_at(longint symbol, longint strobe);
+      longint replacing;
+      longint lo;
+      longint hi;
+      open_t state;
+      if (symbol < 0) begin
+        return 1;
+      end
+      replacing = next_same_set(symbol);
+      // a strobe's replacement of a waiting request applies before its own readout request is placed
+      if (replacing == NEVER || replacing > strobe) begin
         return 0;
       end
-      current = (header_cycle - strobe_lo) / period;
+      state = open_state(symbol, lo, hi);
+      if (state == OPEN_MAYBE) begin
+        doubt($sformatf("whether the set opened for symbol %s before strobe %s", symbol_name(symbol), symbol_name(strobe)));
+      end
+      return state != OPEN_YES;
+    endfunction
+
+    // a request that finds eight readouts waiting is discarded if it is one of zeros, and the newest waiting
+    // readout of zeros otherwise
+    function void enqueue(longint symbol, longint strobe);
+      int newest;
+      if (waiting.size() >= WAITING_READOUTS) begin
+        if (zeros_at(symbol, strobe)) begin
+          discarded[symbol] = strobe;
+          return;
+        end
+        newest = -1;
+        for (int i = waiting.size() - 1; i >= 0 && newest < 0; i--) begin
+          if (zeros_at(waiting[i], strobe)) begin
+            newest = i;
+          end
+        end
+        if (newest < 0) begin
+          fail($sformatf("model: eight readouts wait at strobe %s and none of them is a readout of zeros", symbol_name(strobe)));
+          return;
+        end
+        discarded[waiting[newest]] = strobe;
+        waiting.delete(newest);
+      end
+      waiting.push_back(symbol);
+    endfunction
+
+    // every strobe up to cycle limit asks for the readout of the request before its own, with the UL_READ_DELAY
+    // that the register holds in the cycle after the strobe
+    function void take_requests(longint limit);
+      longint strobe_cycle;
+      while (run_of(next_request) >= 0 && strobe_exact(next_request) <= limit) begin
+        strobe_cycle = strobe_exact(next_request);
+        readout_ready[next_request - 1] = strobe_cycle + 9 + delay_at(strobe_cycle + 1);
+        enqueue(next_request - 1, next_request);
+        next_request++;
+      end
+    endfunction
+
+    function int discards();
+      return discarded.size();
+    endfunction
+
+    // where the first beat of the symbol's readout may be offered at the top port: t + 9 + d, or 8 cycles after
+    // the lane transferred the last beat of the readout before, and never before the top port has sent that beat
+    function void readout_window(longint symbol, output longint earliest, output longint latest);
+      longint ready;
+      ready = readout_ready[symbol];
+      earliest = ready;
+      latest = ready;
+      if (previous_end != NEVER) begin
+        earliest = previous_end_lo + 8 > earliest ? previous_end_lo + 8 : earliest;
+        latest = previous_end_hi + 8 > latest ? previous_end_hi + 8 : latest;
+        earliest = previous_end + 1 > earliest ? previous_end + 1 : earliest;
+        latest = previous_end + 1 > latest ? previous_end + 1 : latest;
+      end
+    endfunction
+
+    function string readout_rule(longint symbol);
+      longint strobe_cycle;
+      strobe_cycle = strobe_exact(symbol + 1);
+      if (previous_end == NEVER) begin
+        return $sformatf("strobe on sym_strobe in cycle %0d, UL_READ_DELAY %0d", strobe_cycle,
+                         delay_at(strobe_cycle + 1));
+      end
+      return $sformatf("strobe on sym_strobe in cycle %0d, UL_READ_DELAY %0d, last beat of the readout before at the top in cycle %0d, at the lane in %s",
+                       strobe_cycle, delay_at(strobe_cycle + 1), previous_end,
+                       previous_end_lo == previous_end_hi ? $sformatf("cycle %0d", previous_end_lo)
+                                                          : $sformatf("cycles %0d to %0d", previous_end_lo, previous_end_hi));
+    endfunction
+
+    // a readout whose first beat is offered at the top port in cycle offered. returns 0 when no strobe asked for it.
+    // it began 7 cycles before, unless the top port still held the last beat of the readout before.
+    function bit readout_begins(longint offered, output longint symbol, output longint earliest, output longint latest);
+      take_requests(offered - 9);
+      if (waiting.size() == 0) begin
+        return 0;
+      end
+      symbol = waiting.pop_front();
+      readout_window(symbol, earliest, latest);
+      readout_offered[symbol] = offered;
+      readout_begin_hi[symbol] = offered - 7;
+      readout_begin_lo[symbol] = previous_end == NEVER || offered > previous_end + 1 ? offered - 7 : previous_end_lo + 1;
+      begun_unjudged.push_back(symbol);
+      return 1;
+    endfunction
+
+    // the last beat of a readout, transferred at the top port in cycle top and at the lane's port between
+    // cycles lane_lo and lane_hi
+    function void readout_ended(longint symbol, longint top, longint lane_lo, longint lane_hi);
+      readout_last[symbol] = top;
+      readout_end_lo[symbol] = lane_lo;
+      readout_end_hi[symbol] = lane_hi;
+      previous_end = top;
+      previous_end_lo = lane_lo;
+      previous_end_hi = lane_hi;
+    endfunction
+
+    // readouts that strobes asked for and that have not begun
+    function bit readouts_pending();
+      int r;
+      take_requests(now - 12);
+      if (waiting.size() > 0) begin
+        return 1;
+      end
+      r = run_of(next_request);
+      return r >= 0 && (run_final[r] != NEVER || strobe_exact(next_request) < now);
+    endfunction
+
+    function int waiting_count();
+      return waiting.size();
+    endfunction
+
+    // the strobe whose request discarded the symbol's readout, -1 when it was not discarded
+    function longint discarded_by(longint symbol);
+      return discarded.exists(symbol) ? discarded[symbol] : -1;
+    endfunction
+
+    // what the symbol's readout gave for a PRB: a frame, -1 for zeros, -2 for data of no frame, -3 when not read
+    function int seen_at(longint symbol, int prb);
+      return observed.exists(key(symbol, prb)) ? observed[key(symbol, prb)] : -3;
+    endfunction
+
+    // frames
+
+    // symbol whose sections a header names, if any could be accepted
+    function bit target_symbol(int symbol_id_field, longint header_cycle, output longint target);
+      longint current;
+      longint index;
+      current = -1;
+      for (int r = run_base.size() - 1; r >= 0 && current < 0; r--) begin
+        if (header_cycle >= run_lo[r] && run_final[r] != -1) begin
+          index = (header_cycle - run_lo[r]) / run_period[r];
+          if (run_final[r] != NEVER && index > run_final[r]) begin
+            index = run_final[r];
+          end
+          current = run_base[r] + index;
+        end
+      end
+      if (current < 0) begin
+        return 0;
+      end
       for (longint candidate = current - 2; candidate <= current + 1; candidate++) begin
-        if (candidate >= 0 && candidate % SYMBOLS_PER_SLOT == symbol_id) begin
+        if (candidate >= 0 && symbol_id(candidate) == symbol_id_field) begin
           target = candidate;
           return 1;
         end
@@ -794,88 +1213,69 @@ package fhl_model_pkg;
 
     // called when the frame's last beat has been transferred
     function void frame_sent(uplink_frame_info frame);
-      longint prb_key;
       frame.sent = 1;
       frame.id = frames.size();
       frames.push_back(frame);
       frame.has_target = 0;
       frame.accept = ACCEPT_MAYBE;
+      forget();
       if (!frame.format_ok || frame.symbol_id > 13) begin
         return;
       end
-      frame.has_target = target_symbol(frame.symbol_id, frame.header_cycle, frame.target);
-      if (!frame.has_target) begin
-        return;
-      end
-      for (int i = 0; i < frame.prbs_whole; i++) begin
-        if (frame.start_prb + i < GRID_PRBS) begin
-          prb_key = key(frame.target, frame.start_prb + i);
-          if (!claims.exists(prb_key)) begin
-            claims[prb_key] = new();
-          end
-          claims[prb_key].frames.push_back(frame.id);
-        end
-      end
+      frame.has_target = target_symbol(frame.symbol_id, frame.header_cycle, frame.nominal);
+      frame.target = frame.nominal;
     endfunction
 
+    // a frame goes to the symbol that the set of its symbolId holds when its header is decided, which can be an
+    // older symbol with the same symbolId, and is taken while that symbolId is the current one or the one before
     function accept_t acceptance(uplink_frame_info frame);
       longint decide_lo;
       longint decide_hi;
-      longint symbol_index;
-      bit sure_in;
-      bit sure_out;
+      longint ending;
+      longint lo;
+      longint hi;
+      longint candidates[$];
+      bit sure[$];
+      bit window_in;
+      bit window_out;
+      open_t state;
+      frame.target = frame.nominal;
       if (!frame.has_target) begin
         return ACCEPT_NO;
       end
-      symbol_index = frame.target;
+      ending = window_end(frame.nominal);
       decide_lo = frame.header_cycle + decide_min;
       decide_hi = frame.header_cycle + decide_max;
-      sure_in = decide_lo >= open_late(symbol_index) && decide_lo >= strobe_late(symbol_index)
-                && decide_hi < close_early(symbol_index) && decide_hi < strobe_early(symbol_index + 2);
-      sure_out = decide_hi < open_early(symbol_index) || decide_hi < strobe_early(symbol_index)
-                 || decide_lo >= close_late(symbol_index) || decide_lo >= strobe_late(symbol_index + 2);
-      if (sure_in) begin
-        return ACCEPT_YES;
-      end
-      if (sure_out) begin
-        return ACCEPT_NO;
-      end
-      return ACCEPT_MAYBE;
-    endfunction
-
-    // the readout, seen at the top port
-    function void readout_started(longint symbol_index, longint cycle, bit slow);
-      if (!first_readout_known) begin
-        first_readout_known = 1;
-        first_readout = symbol_index;
-      end
-      readout_first[symbol_index] = cycle;
-      readout_slow[symbol_index] = slow;
-    endfunction
-
-    function void readout_ended(longint symbol_index, longint cycle);
-      readout_last[symbol_index] = cycle;
-    endfunction
-
-    function string describe_data(bit [383:0] pair);
-      foreach (frames[f]) begin
-        foreach (frames[f].readout[i]) begin
-          if (frames[f].readout[i] == pair) begin
-            if (frames[f].has_target) begin
-              return $sformatf("data of frame %0d, symbol %0d, PRB %0d", f, frames[f].target, frames[f].start_prb + i);
-            end
-            return $sformatf("data of frame %0d, PRB %0d", f, frames[f].start_prb + i);
+      window_in = decide_lo >= strobe_late(frame.nominal) && (ending == NEVER || decide_hi < strobe_early(ending));
+      window_out = decide_hi < strobe_early(frame.nominal) || (ending != NEVER && decide_lo >= strobe_late(ending));
+      for (longint older = frame.nominal; older >= 0 && older >= frame.nominal - 8 * SYMBOLS_PER_SLOT; older--) begin
+        if (symbol_id(older) == frame.symbol_id) begin
+          state = open_state(older, lo, hi);
+          if (state != OPEN_NO && lo <= decide_hi && close_late(older) > decide_lo) begin
+            candidates.push_back(older);
+            sure.push_back(state == OPEN_YES && hi <= decide_lo && close_early(older) > decide_hi);
           end
         end
       end
-      return "data that no frame carried";
+      if (window_out || candidates.size() == 0) begin
+        return ACCEPT_NO;
+      end
+      frame.target = candidates[0];
+      foreach (candidates[i]) begin
+        if (sure[i]) begin
+          frame.target = candidates[i];
+        end
+      end
+      if (window_in && candidates.size() == 1 && sure[0]) begin
+        return ACCEPT_YES;
+      end
+      return ACCEPT_MAYBE;
     endfunction
 
     // returns 0 when the PRB holds data that was never sent for it
     function bit observe(longint symbol_index, int prb, bit [383:0] pair, longint cycle, longint earliest_sample);
       longint prb_key;
       int found;
-      uplink_frame_info frame;
       prb_key = key(symbol_index, prb);
       observed_cycle[prb_key] = cycle;
       sample_lo[prb_key] = earliest_sample;
@@ -883,18 +1283,17 @@ package fhl_model_pkg;
         observed[prb_key] = -1;
         return 1;
       end
+      // the frame is found by its data, and whether its set was this readout's is judged at the phase end
       found = -2;
-      if (claims.exists(prb_key)) begin
-        foreach (claims[prb_key].frames[i]) begin
-          frame = frames[claims[prb_key].frames[i]];
-          if (frame.readout[prb - frame.start_prb] == pair) begin
-            found = frame.id;
-          end
+      foreach (frames[f]) begin
+        if (frames[f].start_prb <= prb && prb < frames[f].start_prb + frames[f].prbs_whole
+            && frames[f].readout[prb - frames[f].start_prb] == pair) begin
+          found = f;
         end
       end
       observed[prb_key] = found;
       if (found < 0) begin
-        fail($sformatf("readout of symbol %0d PRB %0d holds %s", symbol_index, prb, describe_data(pair)));
+        fail($sformatf("readout of symbol %s PRB %0d holds data that no frame carried", symbol_name(symbol_index), prb));
         return 0;
       end
       frames[found].seen_data = 1;
@@ -1004,7 +1403,11 @@ package fhl_model_pkg;
       bit any;
       string allowed;
       longint symbol_index;
+      longint claim_key;
       int prb;
+      open_t state;
+      longint open_lo;
+      longint open_hi;
       late = '{0, 0};
       dup = '{0, 0};
       frames_committed = '{0, 0};
@@ -1022,8 +1425,27 @@ package fhl_model_pkg;
           frames[f].accept = ACCEPT_YES;
         end
         if (frames[f].accept == ACCEPT_NO && frames[f].seen_data) begin
-          fail($sformatf("frame %0d (symbol %0d, sent at cycle %0d) was outside its window but its data was read out",
-                         f, frames[f].target, frames[f].header_cycle));
+          fail($sformatf("frame %0d (symbol %s, sent at cycle %0d) was outside its window but its data was read out",
+                         f, symbol_name(frames[f].target), frames[f].header_cycle));
+        end
+      end
+      claims.delete();
+      foreach (frames[f]) begin
+        for (int i = 0; i < frames[f].prbs_whole && frames[f].has_target; i++) begin
+          if (frames[f].start_prb + i < GRID_PRBS) begin
+            claim_key = key(frames[f].target, frames[f].start_prb + i);
+            if (!claims.exists(claim_key)) begin
+              claims[claim_key] = new();
+            end
+            claims[claim_key].frames.push_back(f);
+          end
+        end
+      end
+      foreach (observed[seen_key]) begin
+        if (observed[seen_key] >= 0 && !claims.exists(seen_key)) begin
+          fail($sformatf("readout of symbol %s PRB %0d gave frame %0d, which was written to symbol %s",
+                         symbol_name(seen_key / 512 - 16), int'(seen_key % 512), observed[seen_key],
+                         symbol_name(frames[observed[seen_key]].target)));
         end
       end
       foreach (frames[f]) begin
@@ -1070,7 +1492,7 @@ package fhl_model_pkg;
         end
         if (!any) begin
           if (observed[prb_key] != -2) begin
-            fail($sformatf("readout of symbol %0d PRB %0d gave %s, expected one of:%s", symbol_index, prb,
+            fail($sformatf("readout of symbol %s PRB %0d gave %s, expected one of:%s", symbol_name(symbol_index), prb,
                            outcome_text(observed[prb_key]), allowed));
           end
           continue;
@@ -1088,12 +1510,28 @@ package fhl_model_pkg;
           end
         end
       end
-      foreach (readout_first[symbol_index]) begin
-        if (symbol_index < 0) begin
+
+      // a readout of a set that does not hold its symbol is sent as zeros, and a discarded one counts alike
+      foreach (begun_unjudged[i]) begin
+        symbol_index = begun_unjudged[i];
+        state = open_state(symbol_index, open_lo, open_hi);
+        if (symbol_index < 0 || state == OPEN_NO) begin
           zero_readouts.low++;
           zero_readouts.high++;
-        end else if (open_late(symbol_index) >= strobe_early(symbol_index + 1) + read_delay) begin
+        end else if (state == OPEN_MAYBE) begin
           zero_readouts.high++;
+        end
+      end
+      begun_unjudged.delete();
+      zero_readouts.low += discards() - discards_judged;
+      zero_readouts.high += discards() - discards_judged;
+      discards_judged = discards();
+
+      // a readout of a set that holds committed PRBs is never discarded
+      foreach (frames[f]) begin
+        if (frames[f].accept == ACCEPT_YES && !frames[f].fails() && discarded.exists(frames[f].target)) begin
+          fail($sformatf("readout of symbol %s was discarded although frame %0d had committed PRBs to its set",
+                         symbol_name(frames[f].target), f));
         end
       end
     endfunction
@@ -1113,7 +1551,7 @@ package fhl_model_pkg;
       text = "";
       foreach (frames[f]) begin
         if (frames[f].format_ok && frames[f].symbol_id <= 13 && frames[f].accept == ACCEPT_MAYBE) begin
-          text = {text, $sformatf(" %0d(symbol %0d PRB %0d+%0d)", f, frames[f].target, frames[f].start_prb, frames[f].prbs_whole)};
+          text = {text, $sformatf(" %0d(symbol %s PRB %0d+%0d)", f, symbol_name(frames[f].target), frames[f].start_prb, frames[f].prbs_whole)};
         end
       end
       return text;

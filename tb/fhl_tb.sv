@@ -46,6 +46,15 @@ module fhl_tb;
   localparam int DL_END_TO_END = 1 + 1 + L_DL + E_DL;
   localparam int CAPTURE_HOPS = 8;
 
+  // the hub writes a top register and puts a lane command on hub_req in the same cycle, HUB_DELAY cycles
+  // after the register port takes the request. hub_* and sym_* then pass the same station stages to the lane,
+  // and the first strobe leaves the timer a cycle after TIMER_CTRL is written.
+  localparam int HUB_DELAY = 3;
+  localparam int STATION_STAGES = 4;
+  localparam int LANE_REQ = HUB_DELAY + STATION_STAGES;
+  localparam int WRITE_ACTS = LANE_REQ + 1;
+  localparam int FIRST_STROBE = HUB_DELAY + 1 + STATION_STAGES;
+
   // strobe to first C-plane beat, bounds assumed by the bench
   localparam int STROBE_LAG_MIN = 2;
   localparam int STROBE_LAG_MAX = 40;
@@ -243,8 +252,10 @@ module fhl_tb;
   bit            out_active[LANES];
   int            out_beat[LANES];
   longint        out_symbol[LANES];
-  longint        out_next_symbol[LANES];
-  bit            out_mapped[LANES];
+  int            out_ready_high[LANES];
+  longint        out_shown[LANES];
+  longint        out_shown_before[LANES];
+  int            readouts_seen[LANES];
   longint        out_first_cycle[LANES];
   longint        out_offered[LANES];
   longint        out_prb_cycle[LANES][GRID_PRBS];
@@ -313,6 +324,9 @@ module fhl_tb;
   bit            reset_in_access = 0;
   bit            reset_tests = 0;
   longint        timer_issue = -1;
+  bit            timer_running = 0;
+  int            period_register = 1000;
+  int            run_period = 1000;
   bit            cplane_capture = 0;
   tx_message     cplane_captured[$];
 
@@ -507,9 +521,40 @@ module fhl_tb;
       issue_cycle = cycle + 1;
       issue_edge = ctrl_slots.size() - 1;
       issue_phases[(now - core_edge_ps) * 16 / core_step_ps] = 1'b1;
+      if (reg_bus.we === 1'b1) begin
+        write_taken(int'(reg_bus.addr), reg_bus.wdata);
+      end
     end
     req_at_edge = reg_bus.req === 1'b1;
   end
+
+  // the uplink models follow the timer and UL_READ_DELAY from the cycle in which the port takes each write,
+  // before any strobe that the write changes can reach a lane
+  function automatic void write_taken(int address, bit [31:0] data);
+    longint elapsed;
+    longint last;
+    if (address == SYM_PERIOD) begin
+      period_register = int'(data[16:0]);
+    end
+    if (address == TIMER_CTRL && data[0] && !timer_running) begin
+      timer_running = 1;
+      timer_issue = issue_cycle;
+      run_period = period_register;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ul[lane].timer_start(issue_cycle + FIRST_STROBE, run_period);
+      end
+    end else if (address == TIMER_CTRL && !data[0] && timer_running) begin
+      timer_running = 0;
+      elapsed = issue_cycle - timer_issue - 1;
+      last = elapsed < 0 ? -1 : elapsed / run_period;
+      for (int lane = 0; lane < LANES; lane++) begin
+        ul[lane].timer_stop(last);
+      end
+    end
+    if (address[13] && address[9:0] == UL_READ_DELAY) begin
+      ul[address[12:10]].delay_change(issue_cycle + WRITE_ACTS, int'(data[11:0]));
+    end
+  endfunction
 
   // bounds on the core cycles from the register port taking the last access to the hub's answer. the answer
   // is seen at the second ctrl_clk edge before reg_ack rises and missed at the third.
@@ -990,13 +1035,54 @@ module fhl_tb;
     if (strobe_lo < timer_request) begin
       strobe_lo = timer_request;
     end
+    if (timer_issue + FIRST_STROBE < strobe_lo || timer_issue + FIRST_STROBE > strobe_hi) begin
+      fail($sformatf("first C-plane beat in cycle %0d, so the strobe was not on sym_strobe in cycle %0d, %0d cycles after the TIMER_CTRL write",
+                     seen, timer_issue + FIRST_STROBE, FIRST_STROBE));
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      ul[lane].timer_start(strobe_lo, strobe_hi, sym_period, read_delay[lane]);
+      ul[lane].timer_window(strobe_lo, strobe_hi);
     end
     note($sformatf("strobe of symbol 0 placed between cycles %0d and %0d", strobe_lo, strobe_hi));
   endtask
 
   // iq_out sink
+
+  // the readout that the first beat offered in this cycle begins, in the order of the strobes that asked for
+  // readouts and at the time that its own strobe and the readout before it allow
+  task automatic readout_begins(int lane, longint offered);
+    longint symbol;
+    longint earliest;
+    longint latest;
+    readouts_seen[lane]++;
+    if (!ul[lane].readout_begins(offered, symbol, earliest, latest)) begin
+      fail($sformatf("lane %0d: readout offered in cycle %0d that no strobe asked for", lane, offered));
+      out_symbol[lane] = -16;
+      return;
+    end
+    out_symbol[lane] = symbol;
+    if (offered < earliest || offered > latest) begin
+      fail($sformatf("lane %0d: readout of symbol %s offered its first beat in cycle %0d, expected %s (%s)", lane,
+                     ul[lane].symbol_name(symbol), offered,
+                     earliest == latest ? $sformatf("cycle %0d", earliest) : $sformatf("cycles %0d to %0d", earliest, latest),
+                     ul[lane].readout_rule(symbol)));
+    end
+
+    // a readout that did not wait for the one before starts at the same offset from its strobe plus
+    // UL_READ_DELAY in every lane, since every lane sees the strobe in the same cycle
+    if (compare_readouts && earliest == latest && earliest == ul[lane].readout_ready[symbol]) begin
+      if (!readout_base.exists(symbol)) begin
+        readout_base[symbol] = offered - read_delay[lane];
+        readout_base_lane[symbol] = lane;
+      end else begin
+        readouts_compared++;
+      end
+      if (readout_base[symbol] != offered - read_delay[lane]) begin
+        fail($sformatf("lane %0d: readout of symbol %s started at cycle %0d with UL_READ_DELAY %0d, %0d cycles off lane %0d",
+                       lane, ul[lane].symbol_name(symbol), offered, read_delay[lane],
+                       offered - read_delay[lane] - readout_base[symbol], readout_base_lane[symbol]));
+      end
+    end
+  endtask
 
   task automatic out_step(int lane);
     bit valid;
@@ -1005,11 +1091,12 @@ module fhl_tb;
     bit last;
     int prb;
     longint earliest;
-    longint expected_start;
     valid = iq_out_valid[lane] === 1'b1;
     ready = iq_out_ready[lane];
     data = iq_out_data[192 * lane +: 192];
     last = iq_out_last[lane];
+    ul[lane].now = cycle;
+    out_ready_high[lane] = ready ? out_ready_high[lane] + 1 : 0;
     if (!rst_n) begin
       out_active[lane] = 0;
       out_prev_valid[lane] = 0;
@@ -1027,9 +1114,16 @@ module fhl_tb;
         out_slow[lane] = 1;
       end
 
-      // a readout starts when its first beat is offered, whatever iq_out_ready does
+      // the cycles in which the last two beats appeared at the top bound the cycle in which the lane sent the last
+      if (valid && !(out_prev_valid[lane] && !out_prev_ready[lane])) begin
+        out_shown_before[lane] = out_shown[lane];
+        out_shown[lane] = cycle;
+      end
+
+      // a readout begins when its first beat is offered, whatever iq_out_ready does
       if (valid && !out_active[lane] && out_offered[lane] < 0) begin
         out_offered[lane] = cycle;
+        readout_begins(lane, cycle);
       end
       if (valid && ready) begin
         if (!out_active[lane]) begin
@@ -1037,52 +1131,6 @@ module fhl_tb;
           out_beat[lane] = 0;
           out_first_cycle[lane] = cycle;
           out_slow[lane] = out_offered[lane] < cycle;
-          if (!out_mapped[lane]) begin
-            out_mapped[lane] = 1;
-            if (timer_known && cycle >= strobe_lo + read_delay[lane]) begin
-              out_symbol[lane] = (cycle - read_delay[lane] - strobe_lo) / sym_period - 1;
-            end else begin
-              out_symbol[lane] = -1;
-            end
-            if (out_symbol[lane] != -1) begin
-              fail($sformatf("lane %0d: first readout after the timer started is for symbol %0d, expected the zero readout that the first strobe starts",
-                             lane, out_symbol[lane]));
-            end
-          end else begin
-            out_symbol[lane] = out_next_symbol[lane];
-          end
-          out_next_symbol[lane] = out_symbol[lane] + 1;
-          if (timer_known) begin
-            expected_start = strobe_early(out_symbol[lane] + 1) + read_delay[lane];
-            if (out_offered[lane] <= expected_start) begin
-              fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d, before UL_READ_DELAY after its strobe (%0d)",
-                             lane, out_symbol[lane], out_offered[lane], expected_start));
-            end
-            if (ul[lane].readout_last.exists(out_symbol[lane] - 1) && !ul[lane].readout_slow[out_symbol[lane] - 1]
-                && ul[lane].readout_last[out_symbol[lane] - 1] + 40 < expected_start
-                && out_offered[lane] > strobe_late(out_symbol[lane] + 1) + read_delay[lane] + 24) begin
-              fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d, more than 24 cycles after UL_READ_DELAY past its strobe (%0d)",
-                             lane, out_symbol[lane], out_offered[lane], strobe_late(out_symbol[lane] + 1) + read_delay[lane]));
-            end
-            // a readout that did not wait for the one before starts at the same offset from its strobe plus
-            // UL_READ_DELAY in every lane, since every lane sees the strobe in the same cycle
-            if (compare_readouts && !(ul[lane].readout_last.exists(out_symbol[lane] - 1)
-                                      && ul[lane].readout_last[out_symbol[lane] - 1] + 8 >= expected_start)) begin
-              if (!readout_base.exists(out_symbol[lane])) begin
-                readout_base[out_symbol[lane]] = out_offered[lane] - read_delay[lane];
-                readout_base_lane[out_symbol[lane]] = lane;
-              end else begin
-                readouts_compared++;
-              end
-              if (readout_base[out_symbol[lane]] != out_offered[lane] - read_delay[lane]) begin
-                fail($sformatf("lane %0d: readout of symbol %0d started at cycle %0d with UL_READ_DELAY %0d, %0d cycles off lane %0d",
-                               lane, out_symbol[lane], out_offered[lane], read_delay[lane],
-                               out_offered[lane] - read_delay[lane] - readout_base[out_symbol[lane]],
-                               readout_base_lane[out_symbol[lane]]));
-              end
-            end
-          end
-          ul[lane].readout_started(out_symbol[lane], cycle, 0);
         end
         prb = out_beat[lane] / 2;
         if (out_beat[lane] % 2 == 0) begin
@@ -1091,7 +1139,7 @@ module fhl_tb;
             out_prb_cycle[lane][prb] = cycle;
           end
         end else begin
-          earliest = strobe_early(out_symbol[lane] + 1) + read_delay[lane];
+          earliest = out_offered[lane] - ul[lane].begin_before;
           if (prb >= 12 && out_prb_cycle[lane][prb - 12] > earliest) begin
             earliest = out_prb_cycle[lane][prb - 12];
           end
@@ -1112,8 +1160,11 @@ module fhl_tb;
         if (last || out_beat[lane] == READOUT_BEATS - 1) begin
           out_active[lane] = 0;
           out_offered[lane] = -1;
-          ul[lane].readout_ended(out_symbol[lane], cycle);
-          ul[lane].readout_slow[out_symbol[lane]] = out_slow[lane];
+          if (out_ready_high[lane] >= 3) begin
+            ul[lane].readout_ended(out_symbol[lane], cycle, cycle - 1, cycle - 1);
+          end else begin
+            ul[lane].readout_ended(out_symbol[lane], cycle, out_shown_before[lane] - 1, out_shown[lane] - 1);
+          end
           if (!out_slow[lane] && cycle - out_first_cycle[lane] != READOUT_BEATS - 1) begin
             fail($sformatf("lane %0d: readout with iq_out_ready high took %0d cycles, expected %0d",
                            lane, cycle - out_first_cycle[lane] + 1, READOUT_BEATS));
@@ -1308,7 +1359,9 @@ module fhl_tb;
 
   // timer
 
-  task automatic start_timer(int period, int settings);
+  // the strobe phase is taken from the first C-plane beat, or from the TIMER_CTRL write alone when no lane
+  // sends C-plane messages
+  task automatic start_timer(int period, int settings, bit from_cplane = 1);
     longint deadline;
     reg_write(SYM_PERIOD, period);
     reg_write(SLOT_CONFIG, settings);
@@ -1317,11 +1370,9 @@ module fhl_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       dl[lane].slot_config = settings;
       dl[lane].next_strobe = 0;
-      out_mapped[lane] = 0;
-      ul[lane].clear();
     end
     timer_known = 0;
-    calibrating = 1;
+    calibrating = from_cplane;
     timer_stopped = 0;
     final_strobe = -1;
     timer_request = cycle;
@@ -1332,6 +1383,12 @@ module fhl_tb;
       cplane_starts[lane].delete();
     end
     reg_write(TIMER_CTRL, 1);
+    if (!from_cplane) begin
+      strobe_lo = timer_issue + FIRST_STROBE;
+      strobe_hi = strobe_lo;
+      timer_known = 1;
+      return;
+    end
     deadline = cycle + 2 * period + 400;
     while (!timer_known && cycle < deadline) begin
       @(negedge core_clk);
@@ -1343,7 +1400,7 @@ module fhl_tb;
       strobe_lo = timer_request;
       strobe_hi = timer_request + 100;
       for (int lane = 0; lane < LANES; lane++) begin
-        ul[lane].timer_start(strobe_lo, strobe_hi, sym_period, read_delay[lane]);
+        ul[lane].timer_window(strobe_lo, strobe_hi);
       end
     end
   endtask
@@ -1532,7 +1589,12 @@ module fhl_tb;
     end
   endtask
 
-  // wait until every readout that the strobes so far started has ended
+  // wait until every readout that the strobes so far asked for has ended
+  function automatic bit readout_pending(int lane);
+    ul[lane].now = cycle;
+    return out_active[lane] || out_offered[lane] >= 0 || ul[lane].readouts_pending();
+  endfunction
+
   task automatic drain_readouts(longint limit);
     longint deadline;
     bit pending;
@@ -1541,15 +1603,16 @@ module fhl_tb;
       @(negedge core_clk);
       pending = 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (out_active[lane] || (final_strobe >= 0 && !ul[lane].readout_last.exists(final_strobe - 1))) begin
+        if (readout_pending(lane)) begin
           pending = 1;
         end
       end
     end while (pending && cycle < deadline);
     if (pending) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (out_active[lane] || (final_strobe >= 0 && !ul[lane].readout_last.exists(final_strobe - 1))) begin
-          fail($sformatf("lane %0d: readout of symbol %0d not seen by cycle %0d", lane, final_strobe - 1, cycle));
+        if (readout_pending(lane)) begin
+          fail($sformatf("lane %0d: %0d readouts asked for and not seen by cycle %0d", lane,
+                         ul[lane].waiting_count() + (out_active[lane] || out_offered[lane] >= 0 ? 1 : 0), cycle));
         end
       end
     end
@@ -1620,8 +1683,15 @@ module fhl_tb;
                        dl[lane].cplane.size(), dl[lane].cplane[0].symbol_index));
         dl[lane].cplane.delete();
       end
+      ul[lane].now = cycle;
       ul[lane].judge(late, dup, committed, window, symbol_drops, format_drops, prb_drops, error_frames, zero_readouts,
                      exact_prbs, data_prbs);
+      if (ul[lane].doubts > 0) begin
+        note($sformatf("%s lane %0d: %0d readout decisions left open, first %s", label, lane, ul[lane].doubts,
+                       ul[lane].doubt_text));
+        ul[lane].doubts = 0;
+        ul[lane].doubt_text = "";
+      end
       foreach (ul[lane].messages[i]) begin
         fail(ul[lane].messages[i]);
       end
@@ -1737,7 +1807,6 @@ module fhl_tb;
       uplane_received[lane].delete();
       tx_partial[lane] = null;
       out_active[lane] = 0;
-      out_mapped[lane] = 0;
       read_delay[lane] = 32;
       lane_ctrl[lane] = 0;
       for (int i = 0; i < 9; i++) begin
@@ -1748,6 +1817,8 @@ module fhl_tb;
     calibrating = 0;
     timer_stopped = 1;
     final_strobe = -1;
+    timer_running = 0;
+    period_register = 1000;
   endtask
 
   // assert one or both resets for length_ns, from a time off every clock edge
@@ -2436,8 +2507,8 @@ module fhl_tb;
   endtask
 
   // the shortest period takes the timer through slot, subframe and frame wraps, seen in the
-  // C-plane header of one entry at symbol 0 behind three disabled ones on every lane. UL_READ_DELAY is set above the
-  // period, so that every strobe restarts the delay and no readout starts in these phases.
+  // C-plane header of one entry at symbol 0 behind three disabled ones on every lane. with UL_READ_DELAY at 4095
+  // the readouts that the strobes ask for begin long after them, eight wait and the rest are discarded.
   task automatic timer_wrap();
     section_t entry;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3415,17 +3486,294 @@ module fhl_tb;
     end_phase("after the reset sweep", 0, 4000);
   endtask
 
+  // readout order
+
+  task automatic uplink_lanes(int delay);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_lane_ctrl(lane, 4'h2);
+      if (delay != read_delay[lane]) begin
+        set_read_delay(lane, delay);
+      end
+    end
+  endtask
+
+  // TIMER_CTRL cleared by a write that the port takes after strobe last leaves the timer and before the next one
+  // does, whatever the period
+  task automatic halt_between(longint last);
+    longint slot;
+    slot = slot_after(timer_issue + 1 + last * sym_period);
+    if (slot > timer_issue + (last + 1) * sym_period) begin
+      fail($sformatf("no ctrl_clk edge to stop the timer after strobe %0d", last));
+    end
+    write_in_slot(slot, TIMER_CTRL, 0);
+    final_strobe = (issue_cycle - timer_issue - 1) / sym_period;
+    timer_stopped = 1;
+    if (final_strobe != last) begin
+      fail($sformatf("timer stopped after strobe %0d, planned after strobe %0d", final_strobe, last));
+    end
+  endtask
+
+  function automatic longint global_symbol(int lane, longint symbol_index);
+    return ul[lane].run_base[$] + symbol_index;
+  endfunction
+
+  task automatic expect_data(int lane, longint symbol, int prb, string what);
+    int seen;
+    seen = ul[lane].seen_at(symbol, prb);
+    if (seen < 0) begin
+      fail($sformatf("lane %0d: readout of symbol %s gave %s for PRB %0d, expected the data of %s", lane,
+                     ul[lane].symbol_name(symbol), seen == -1 ? "zeros" : (seen == -3 ? "nothing" : "foreign data"),
+                     prb, what));
+    end
+  endtask
+
+  // reset values with one good frame of one PRB for each of symbols 0 to 5, and iq_out_ready low inside the
+  // readout of symbol 0. the readout of symbol 1 follows that of symbol 0 and carries its PRB, and the sets of
+  // symbols 2 to 5 open only after the readouts of their old symbols, after their frames came.
+  task automatic test_readout_order();
+    int seen_before[LANES];
+    uplink_lanes(32);
+    start_timer(1000, 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      seen_before[lane] = readouts_seen[lane];
+      out_hold_start[lane] = strobe_late(0) + 1101;
+      out_hold_end[lane] = strobe_late(0) + 3000;
+      for (int symbol_index = 0; symbol_index < 6; symbol_index++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 5 + symbol_index, 1), strobe_late(symbol_index) + 20);
+      end
+    end
+    wait_until(strobe_late(7) + 100);
+    stop_timer();
+    drain_readouts(4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_data(lane, 0, 5, "symbol 0's frame");
+      expect_data(lane, 1, 6, "symbol 1's frame");
+    end
+    finish_phase("readout order", 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (readouts_seen[lane] - seen_before[lane] != 8) begin
+        fail($sformatf("lane %0d: %0d readouts for 8 strobes", lane, readouts_seen[lane] - seen_before[lane]));
+      end
+      if (ul_last_data[lane] != 2) begin
+        fail($sformatf("lane %0d: %0d PRBs read out with data, expected the PRBs of symbols 0 and 1 alone", lane,
+                       ul_last_data[lane]));
+      end
+      if (ul_carry[lane][2].low != 4) begin
+        fail($sformatf("lane %0d: UL_DROP_WINDOW reads %0d, expected the frames of symbols 2 to 5", lane,
+                       ul_carry[lane][2].low));
+      end
+      if (ul_carry[lane][8].low != 1) begin
+        fail($sformatf("lane %0d: UL_ZERO_READOUT reads %0d, expected the first strobe's readout alone", lane,
+                       ul_carry[lane][8].low));
+      end
+    end
+  endtask
+
+  // period 1,200, UL_READ_DELAY 100 and iq_out accepting one beat in three on lanes 0 to 3, for twelve symbols.
+  // each readout takes 1,638 cycles, so the sets open later every symbol until a request is replaced while it
+  // waits. lanes 4 to 7 keep up.
+  task automatic test_readout_backlog();
+    uplink_lanes(100);
+    for (int lane = 0; lane < 4; lane++) begin
+      out_ready_every[lane] = 3;
+    end
+    start_timer(1200, 1, 0);
+    for (int symbol_index = 0; symbol_index < 12; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 0, 40), strobe_late(symbol_index) + 40);
+        send_frame(lane, good_frame(lane, symbol_index, 150, 30), strobe_late(symbol_index) + 700);
+        send_frame(lane, good_frame(lane, symbol_index, 100, 40), strobe_late(symbol_index) + 1060);
+        if (symbol_index >= 1) begin
+          send_frame(lane, good_frame(lane, symbol_index - 1, 210, 40), strobe_late(symbol_index + 1) - 70);
+        end
+      end
+    end
+    wait_until(strobe_late(12) + 100);
+    stop_timer();
+    drain_readouts(16000);
+    finish_phase("readout backlog", 1);
+    note($sformatf("readouts at one beat in three: UL_ZERO_READOUT %0d, UL_DROP_WINDOW %0d on lane 0", ul_carry[0][8].low,
+                   ul_carry[0][2].low));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ul_carry[lane][8].low < 2) begin
+        fail($sformatf("lane %0d: UL_ZERO_READOUT reads %0d, so no request was replaced while its readout waited", lane,
+                       ul_carry[lane][8].low));
+      end
+    end
+  endtask
+
+  // UL_READ_DELAY 1,118 with the period at 747, so that each readout begins after the next strobe. a frame
+  // 100 cycles into each symbol finds the set still held by the symbol two before, and one 1,100 cycles in finds
+  // it open.
+  task automatic test_long_delay();
+    int seen_before[LANES];
+    uplink_lanes(1118);
+    start_timer(747, 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      seen_before[lane] = readouts_seen[lane];
+      for (int symbol_index = 0; symbol_index < 8; symbol_index++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 10 + 2 * symbol_index, 2), strobe_late(symbol_index) + 100);
+        send_frame(lane, good_frame(lane, symbol_index, 40 + 2 * symbol_index, 2), strobe_late(symbol_index) + 1100);
+      end
+    end
+    wait_until(strobe_late(9) + 100);
+    stop_timer();
+    drain_readouts(4000);
+    finish_phase("UL_READ_DELAY above the period", 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (readouts_seen[lane] - seen_before[lane] != 10) begin
+        fail($sformatf("lane %0d: %0d readouts for 10 strobes", lane, readouts_seen[lane] - seen_before[lane]));
+      end
+      if (ul_last_data[lane] != 20) begin
+        fail($sformatf("lane %0d: %0d PRBs read out with data, expected 20", lane, ul_last_data[lane]));
+      end
+      if (ul_carry[lane][2].low != 6) begin
+        fail($sformatf("lane %0d: UL_DROP_WINDOW reads %0d, expected the early frames of symbols 2 to 7", lane,
+                       ul_carry[lane][2].low));
+      end
+    end
+  endtask
+
+  // a good frame of symbol 3 committed, then TIMER_CTRL cleared and set again. the restart strobe asks for the
+  // readout of symbol 3, which carries the frame's PRB, and the new symbols follow as usual.
+  task automatic test_timer_restart();
+    longint before_restart;
+    uplink_lanes(32);
+    start_timer(1200, 1, 0);
+    for (int symbol_index = 0; symbol_index < 4; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 5 + symbol_index, 1), strobe_late(symbol_index) + 100);
+      end
+    end
+    wait_until(strobe_late(3) + 200);
+    stop_timer();
+    before_restart = global_symbol(0, 3);
+
+    // the restart comes after the readout of symbol 2, so that the restart strobe's readout begins on its own delay
+    wait_until(strobe_late(3) + 700);
+    start_timer(1200, 1, 0);
+    for (int symbol_index = 0; symbol_index < 3; symbol_index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 20 + symbol_index, 1), strobe_late(symbol_index) + 100);
+      end
+    end
+    wait_until(strobe_late(3) + 100);
+    stop_timer();
+    drain_readouts(4000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ul[lane].readout_offered.exists(before_restart)
+          && ul[lane].readout_offered[before_restart] != strobe_late(0) + 9 + read_delay[lane]) begin
+        fail($sformatf("lane %0d: readout of symbol 3 offered in cycle %0d, expected the restart strobe's in cycle %0d",
+                       lane, ul[lane].readout_offered[before_restart], strobe_late(0) + 9 + read_delay[lane]));
+      end
+      expect_data(lane, before_restart, 8, "symbol 3's frame, committed before the restart");
+    end
+    finish_phase("timer restart", 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ul_last_data[lane] != 7) begin
+        fail($sformatf("lane %0d: %0d PRBs read out with data, expected 7", lane, ul_last_data[lane]));
+      end
+      if (ul_carry[lane][8].low != 1) begin
+        fail($sformatf("lane %0d: UL_ZERO_READOUT reads %0d, expected the first strobe's readout alone", lane,
+                       ul_carry[lane][8].low));
+      end
+    end
+  endtask
+
+  // more requests than readouts. with the period at 100, iq_out_ready is held low inside the readout of
+  // symbol 0 for 25 symbols, and released so that this readout ends in the middle of an even symbol k. the
+  // readout of symbol 1 waits throughout and must not be discarded, set 0 then opens for k and set 1 for k + 5,
+  // and frames of symbols 14 and 15 go to the older symbols that their sets still hold. then the period is 16,
+  // and the timer restarts after an even symbol with eight readouts waiting, so that the restart strobe's own
+  // request is one of zeros and is discarded.
+  task automatic test_readout_limit();
+    longint release_at;
+    longint deadline;
+    longint opened;
+    longint last;
+    longint stopped_symbol;
+    longint restart_strobe;
+    int remaining;
+    int seen;
+    uplink_lanes(32);
+    start_timer(100, 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_hold_start[lane] = strobe_late(0) + 700;
+      out_hold_end[lane] = NEVER;
+      send_frame(lane, good_frame(lane, 0, 0, 4), strobe_late(0) + 10);
+      send_frame(lane, good_frame(lane, 1, 0, 4), strobe_late(1) + 10);
+      for (int symbol_index = 2; symbol_index < 46; symbol_index++) begin
+        send_frame(lane, good_frame(lane, symbol_index, 100 + symbol_index, 1), strobe_late(symbol_index) + 10);
+        send_frame(lane, good_frame(lane, symbol_index, 150 + symbol_index, 1), strobe_late(symbol_index) + 160);
+      end
+    end
+    wait_until(strobe_late(32) - 300);
+    remaining = READOUT_BEATS - out_beat[0];
+    opened = 32;
+    while (strobe_late(opened) + 50 - remaining < cycle + 20) begin
+      opened += 2;
+    end
+    release_at = strobe_late(opened) + 50 - remaining;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!out_active[lane] || out_symbol[lane] != global_symbol(lane, 0) || out_beat[lane] != out_beat[0]) begin
+        fail($sformatf("lane %0d: the readout of symbol 0 was not held at beat %0d when iq_out_ready was to rise", lane,
+                       out_beat[0]));
+      end
+      out_hold_end[lane] = release_at;
+    end
+    wait_until(strobe_late(46) + 20);
+    stop_timer();
+    drain_readouts(8000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int prb = 0; prb < 4; prb++) begin
+        expect_data(lane, 0, prb, "symbol 0's frame");
+        expect_data(lane, 1, prb, "symbol 1's frame");
+      end
+      expect_data(lane, 0, 114, "symbol 14's frame, written to symbol 0 that set 0 held");
+      expect_data(lane, 1, 115, "symbol 15's frame, written to symbol 1 that set 1 held");
+      expect_data(lane, opened, 150 + int'(opened), $sformatf("the frame of symbol %0d after set 0 opened", opened));
+      expect_data(lane, opened + 5, 155 + int'(opened), $sformatf("the frame of symbol %0d after set 1 opened", opened + 5));
+      if (ul[lane].discards() == 0) begin
+        fail($sformatf("lane %0d: no readout was discarded", lane));
+      end
+    end
+    note($sformatf("iq_out_ready released in cycle %0d, sets opened for symbols %0d and %0d, %0d readouts discarded on lane 0",
+                   release_at, opened, opened + 5, ul[0].discards()));
+    finish_phase("readouts held back", 1);
+    release_sinks();
+
+    start_timer(16, 1, 0);
+    wait_until(strobe_late(40));
+    seen = readouts_seen[0];
+    deadline = cycle + 2 * READOUT_BEATS;
+    while (readouts_seen[0] == seen && cycle < deadline) begin
+      @(negedge core_clk);
+    end
+    if (readouts_seen[0] == seen) begin
+      fail($sformatf("lane 0: no readout began in %0d cycles at the 16-cycle period", 2 * READOUT_BEATS));
+    end
+    last = latest_strobe(cycle) + 2;
+    last += last % 2;
+    halt_between(last);
+    stopped_symbol = global_symbol(0, last);
+    restart_strobe = global_symbol(0, last + 1);
+    start_timer(16, 1, 0);
+    wait_until(strobe_late(30));
+    halt_between(latest_strobe(cycle) + 2);
+    drain_readouts(8000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (ul[lane].discarded_by(stopped_symbol) != restart_strobe) begin
+        fail($sformatf("lane %0d: the restart strobe's request for symbol %s was not discarded as it was made", lane,
+                       ul[lane].symbol_name(stopped_symbol)));
+      end
+    end
+    finish_phase("sixteen-cycle period", 1);
+  endtask
+
   // C-plane strobes
 
   localparam int WALK_PERIOD = 101;
   localparam int HOLD_MESSAGES = 4;
-
-  // the hub writes a top register and puts a lane command on hub_req in the same cycle, HUB_DELAY cycles
-  // after the register port takes the request. hub_* and sym_* then pass the same station stages to the lane.
-  localparam int HUB_DELAY = 3;
-  localparam int STATION_STAGES = 4;
-  localparam int LANE_REQ = HUB_DELAY + STATION_STAGES;
-  localparam int WRITE_ACTS = LANE_REQ + 1;
 
   // the first strobe leaves the timer a cycle after TIMER_CTRL is written, and the lane takes a strobe a cycle
   // after it is on sym_strobe
@@ -3488,9 +3836,7 @@ module fhl_tb;
     final_strobe = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       dl[lane].next_strobe = NEVER;
-      out_mapped[lane] = 0;
-      ul[lane].clear();
-      ul[lane].timer_start(strobe_lo, strobe_hi, period, read_delay[lane]);
+      ul[lane].timer_window(strobe_lo, strobe_hi);
     end
   endtask
 
@@ -4010,6 +4356,8 @@ module fhl_tb;
       first_beat_after_start[lane] = -1;
       table_request_last[lane] = -1000;
       out_offered[lane] = -1;
+      out_ready_high[lane] = 0;
+      readouts_seen[lane] = 0;
       dl[lane] = new();
       ul[lane] = new(lane);
       read_delay[lane] = 32;
@@ -4092,7 +4440,8 @@ module fhl_tb;
     foreach (names[i]) begin
       if (!(names[i] inside {"workload", "backpressure", "registers", "uplink_errors", "late_readout", "min_period",
                               "readout_hold", "downlink_edges", "reset_core", "reset_ctrl", "reset_sweep",
-                              "cplane_strobes"})) begin
+                              "cplane_strobes", "readout_order", "readout_backlog", "long_delay", "timer_restart",
+                              "readout_limit"})) begin
         fail($sformatf("unknown test %s", names[i]));
         known = 0;
       end
@@ -4251,6 +4600,61 @@ module fhl_tb;
       wait (test_started);
       if (test_name == "cplane_strobes") begin
         test_cplane_strobes();
+        test_finished = 1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_started);
+      if (test_name == "readout_order") begin
+        test_readout_order();
+        test_finished = 1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_started);
+      if (test_name == "readout_backlog") begin
+        test_readout_backlog();
+        test_finished = 1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_started);
+      if (test_name == "long_delay") begin
+        test_long_delay();
+        test_finished = 1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_started);
+      if (test_name == "timer_restart") begin
+        test_timer_restart();
+        test_finished = 1;
+      end
+      wait (!test_started);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_started);
+      if (test_name == "readout_limit") begin
+        test_readout_limit();
         test_finished = 1;
       end
       wait (!test_started);
