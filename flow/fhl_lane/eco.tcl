@@ -14,8 +14,9 @@ use_extraction_rules $rules_file
 # again and keeps the round only if it gained
 set ::parasitics {estimate_parasitics -global_routing}
 load_constraints func
+# setup is repaired to 10 ps, since sign-off reads the capture inputs about 7 ps below this extraction at 0.833 ns
 set route_time_limit 3600
-repair_routed $rules_file $route_time_limit
+repair_routed $rules_file $route_time_limit 5 0 10
 
 # a net that the repair's routing left with a ring of metal is routed again
 reroute_wiring_faults $route_time_limit

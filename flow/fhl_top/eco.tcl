@@ -63,6 +63,54 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept $inst
   }
 }
+
+# the ready inputs' fan-out to the output stations stays as routed
+# hold and setup of those paths share a window of about 18 ps at 0.833 ns, and this repair's hold margin took 25 ps
+# of their setup on top-r18's first ECO (+11.3 ps after routing, -13.8 ps after the repair)
+proc ready_fanout {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match iq_out_ready* [$bterm getName]]} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list [dict keys $seen] [dict values $cells]]
+}
+lassign [ready_fanout] ready_names ready_cells
+set ready_nets [get_nets $ready_names]
+set_dont_touch $ready_nets
+set ready_kept {}
+foreach inst $ready_cells {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend ready_kept $inst
+  }
+}
+puts "eco: [llength $ready_nets] nets and [llength $ready_cells] cells of the ready inputs' fan-out kept as routed"
+
 foreach mode $repair_modes {
   unset_dont_use $hold_cells
   set ::parasitics {estimate_parasitics -global_routing}
@@ -71,6 +119,10 @@ foreach mode $repair_modes {
   set_dont_use $hold_cells
 }
 foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+unset_dont_touch $ready_nets
+foreach inst $ready_kept {
   $inst setDoNotTouch 0
 }
 
