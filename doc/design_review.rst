@@ -13,12 +13,14 @@ the 1,200 MHz grade's plan, R40 to R44 from a review of the testbench
 change that followed, worked by hand at both core periods and on trial
 builds of the bench, and R45 to R49 from a second review of the answers. R50
 to R57 came from a review of the constraints and placement changes of the
-release 2.0 layouts, worked at both core periods on lane-r9 in top-r12. The fixes
+release 2.0 layouts, worked at both core periods on lane-r9 in top-r12, and
+R58 to R62 from a review of the uplink readout rules that keep every
+readout in a queue of eight, worked by hand on the specification. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
-selects them (``+test=NAME``). All twelve runs pass on the RTL of run
-lane-r6, and every row's check has been run; the checks of R18 to R27 ran on
-lane-r7 and top-r10.
+selects them (``+test=NAME``). All seventeen runs pass on the RTL of the
+readout queue (commit f64e1a9), and every row's check has been run; the
+checks of R18 to R27 ran on lane-r7 and top-r10.
 
 .. list-table::
    :header-rows: 1
@@ -614,3 +616,55 @@ lane-r7 and top-r10.
      - Comments and plan corrected. A build folder records its grade and
        refuses another.
      - ``make GRADE=1200`` in a folder built with ``GRADE=both`` stops.
+   * - R58
+     - The readout and set rules did not say whether a readout is matched to
+       a symbol number or to the strobe that made its set request. Matched by
+       number, a readout stalled by ``iq_out_ready`` for 14 symbols or more,
+       or nine timer restarts in a row, leave eight waiting readouts that
+       are not readouts of zeros, and the discard rule has no outcome.
+     - high
+     - Each readout is matched to the set request of the strobe before it,
+       so at most four waiting readouts are not readouts of zeros. Frames
+       still find their set by ``symbolId``, and both cases in which a frame
+       lands in an older symbol of the same number are stated.
+     - ``readout_limit`` (34 discards with two readouts of held sets kept,
+       symbols 14 and 15 landing in symbols 0 and 1, and a restart with
+       eight waiting), ``timer_restart``.
+   * - R59
+     - The cycle in which a section is accepted or dropped against a set that
+       opens or closes, or a strobe that changes the current symbol, is not
+       given, so a frame at those edges has two outcomes.
+     - medium
+     - None in this release. The outcome rests on the parser's stalls,
+       which the counter window of 15 cycles bounds, and the bench takes
+       either outcome within its window.
+     - None.
+   * - R60
+     - The symbol period P = ``UL_READ_DELAY`` + 546 + D was given as the
+       shortest period for which every accepted PRB is written before its
+       readout. At a delay of 0 no period achieves that, and at a delay of 32
+       shorter periods also achieve it.
+     - medium
+     - The specification and the plan give P as a sufficient bound for a
+       delay of 32 or more, which also lets every set open at its own
+       strobe.
+     - ``min_period`` at P = 594.
+   * - R61
+     - Within one strobe the order of replacing a waiting set request and
+       placing or discarding the strobe's own readout request was not
+       stated, and it decides which readout of zeros is discarded.
+     - low
+     - The replacement applies first.
+     - ``readout_limit``.
+   * - R62
+     - The cycle in which a readout begins, the delay value that applies to
+       a write in the strobe's cycle and the span of ``LANE_STATUS`` bit 2
+       were left to guess, as were a clearing ``TIMER_CTRL`` write in the
+       cycle a strobe falls due and a ``SYM_PERIOD`` write in a strobe's
+       cycle.
+     - low
+     - The first three are stated (a readout begins in cycle t + 2 + d or
+       the cycle after the previous readout's last beat, 6 cycles ahead of
+       its first beat). The timer's two cases are not stated yet.
+     - ``readout_order`` and every readout of the bench (first beats timed
+       exactly). ``LANE_STATUS`` bit 2 and the timer cases: none.

@@ -756,8 +756,9 @@ opens for a request once all of the following hold, and otherwise at the
 first cycle in which they do: the set holds no request, no queued word or
 accepted frame of the request that it held before is still arriving, and the
 readout of the new request has not begun. A later strobe for the same set
-takes the place of a request that is still waiting, so the set never opens
-for the earlier one. Opening clears the set's valid bits.
+takes the place of a request that is still waiting, even one taken in the
+first cycle in which the set could open for it, so the set never opens for
+the earlier one. Opening clears the set's valid bits.
 
 A section is accepted when its ``symbolId`` is the current symbol (the last
 strobed ``sym_symbol``) or the one before it (modulo 14), and its set holds
