@@ -4,37 +4,37 @@ fhl_lane,bench_cycles,18392
 fhl_lane,bench_dl_latency_cycles,6
 fhl_lane,bench_dl_prb_per_kcycle,500
 fhl_lane,bench_ul_prb_per_kcycle,546
-fhl_lane,cell_area_um2,5954.98
+fhl_lane,cell_area_um2,6040.6
 fhl_lane,core_area_um2,32658.4
 fhl_lane,die_area_um2,33463.1
 fhl_lane,excepted_endpoints,8
 fhl_lane,exceptions,4
-fhl_lane,hold_slack_ns,0.007514
+fhl_lane,hold_slack_ns,0.006654
 fhl_lane,max_delays_ns,1
 fhl_lane,period_ns,1
-fhl_lane,power_mw,63.9584
-fhl_lane,setup_slack_ns,0.075
-fhl_lane,synth_cells,29892
-fhl_lane,timed_endpoints,40372
-fhl_lane,wire_length_um,436902
+fhl_lane,power_mw,64.1471
+fhl_lane,setup_slack_ns,0.07157
+fhl_lane,synth_cells,30677
+fhl_lane,timed_endpoints,40820
+fhl_lane,wire_length_um,431179
 fhl_lane_1200,bench_cap_latency_cycles,8
 fhl_lane_1200,bench_cycles,20010
 fhl_lane_1200,bench_dl_latency_cycles,6
 fhl_lane_1200,bench_dl_prb_per_kcycle,500
 fhl_lane_1200,bench_ul_prb_per_kcycle,544
-fhl_lane_1200,cell_area_um2,5954.98
+fhl_lane_1200,cell_area_um2,6040.6
 fhl_lane_1200,core_area_um2,32658.4
 fhl_lane_1200,die_area_um2,33463.1
 fhl_lane_1200,excepted_endpoints,8
 fhl_lane_1200,exceptions,4
-fhl_lane_1200,hold_slack_ns,0.007514
+fhl_lane_1200,hold_slack_ns,0.006654
 fhl_lane_1200,max_delays_ns,0.833
 fhl_lane_1200,period_ns,0.833
-fhl_lane_1200,power_mw,76.2333
-fhl_lane_1200,setup_slack_ns,0.008
-fhl_lane_1200,synth_cells,29892
-fhl_lane_1200,timed_endpoints,40372
-fhl_lane_1200,wire_length_um,436902
+fhl_lane_1200,power_mw,76.4616
+fhl_lane_1200,setup_slack_ns,0.00457
+fhl_lane_1200,synth_cells,30677
+fhl_lane_1200,timed_endpoints,40820
+fhl_lane_1200,wire_length_um,431179
 fhl_top,bench_cap_latency_cycles,8
 fhl_top,bench_cycles,18392
 fhl_top,bench_dl_latency_cycles,6
