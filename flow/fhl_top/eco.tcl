@@ -155,6 +155,50 @@ if {[dict size $mac_short]} {
   set_dont_use $mac_cell
 }
 puts "eco: [dict size $mac_short] MAC and IQ inputs under $mac_margin ps of hold at FF get a hold cell"
+
+# register ends
+# sign-off read the hub's crossing into reg_rdata in shift mode 6.7 ps lower than this extraction did, and the
+# earliest registers of the ready inputs' output stations about 5 ps lower (top-r18), so each register data input
+# under 14 ps at FF here, in either mode, gets a hold cell where its setup at SS leaves 40 ps for it
+set end_margin 14
+set end_room 40
+set end_short {}
+set block [ord::get_db_block]
+foreach mode {func shift} {
+  load_constraints $mode
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max $end_margin] {
+    set name [get_full_name [$path_end pin]]
+    if {![regexp {^(.*)/D$} $name -> inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set end_short $name 1
+    }
+  }
+}
+load_constraints func
+set end_pins {}
+foreach name [dict keys $end_short] {
+  if {[get_property [get_pins $name] slack_max] > $end_room} {
+    lappend end_pins $name
+  }
+}
+if {[llength $end_pins]} {
+  set end_cell [get_lib_cells */HB1xp67_ASAP7_75t_L]
+  unset_dont_use $end_cell
+  global_route -start_incremental
+  foreach name $end_pins {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [get_pins $name] -buffer_name end_hold \
+      -net_name end_hold
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+  set_dont_use $end_cell
+}
+puts "eco: [llength $end_pins] of [dict size $end_short] register ends under $end_margin ps of hold at FF get a hold cell"
 load_constraints func
 
 # a net that the repair's routing left with a ring of metal is routed again
