@@ -58,19 +58,14 @@
       "+test=backpressure +seed=2",
       "+test=registers +seed=3",
       "+test=uplink_errors +seed=4",
-      "+test=late_readout +seed=5",
-      "+test=min_period +seed=6",
-      "+test=readout_hold +seed=7",
+      "+test=late_readout,min_period +seed=5",
+      "+test=readout_hold,readout_order,readout_backlog +seed=7",
       "+test=downlink_edges,cplane_strobes +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_ctrl,reset_sweep +seed=10",
       "+test=reset_sweep,reset_ctrl,cplane_strobes +seed=11 +ctrl_ps=4016 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_core +seed=12 +ctrl_ps=3988 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=readout_order +seed=13",
-      "+test=readout_backlog +seed=14",
-      "+test=long_delay +seed=15",
-      "+test=timer_restart +seed=16",
-      "+test=readout_limit +seed=17"
+      "+test=long_delay,timer_restart,readout_limit +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

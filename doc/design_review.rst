@@ -18,8 +18,9 @@ R58 to R62 from a review of the uplink readout rules that keep every
 readout in a queue of eight, worked by hand on the specification. The fixes
 are carried by the plan (Lane array plan) and the interface specification
 (Interfaces of the lane array). Testbench runs are named as the testbench
-selects them (``+test=NAME``). All seventeen runs pass on the RTL of the
-readout queue (commit f64e1a9), and every row's check has been run; the
+selects them (``+test=NAME``). All seventeen tests, in the bench's twelve
+runs, pass on the RTL of the readout queue (commit f64e1a9), and every row's
+check has been run; the
 checks of R18 to R27 ran on lane-r7 and top-r10.
 
 .. list-table::
