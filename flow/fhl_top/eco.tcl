@@ -199,6 +199,75 @@ if {[llength $end_pins]} {
   set_dont_use $end_cell
 }
 puts "eco: [llength $end_pins] of [dict size $end_short] register ends under $end_margin ps of hold at FF get a hold cell"
+
+# MAC port budgets
+# the tree's hold cells on the MAC inputs and repair's BUFx2 at the MAC outputs took more than the top's share of
+# a lane's MAC budget (top-r18: -5.1 ps at 0.833 ns from mac_tx_ready[4], +7.4 ps at 1.0 GHz to mac_tx_last[0]
+# against the 10 ps asked), so a MAC port whose hold at FF here leaves 20 ps in both modes has its hold cell taken
+# one size down, or its output buffer one size up
+set budget_margin 20
+set budget_ports {}
+foreach mode {func shift} {
+  load_constraints $mode
+  foreach port [get_ports mac_*] {
+    set name [get_full_name $port]
+    set slack [get_property $port slack_min]
+    if {![dict exists $budget_ports $name] || $slack < [dict get $budget_ports $name]} {
+      dict set budget_ports $name $slack
+    }
+  }
+}
+set smaller [dict create HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 BUFx2 BUFx3]
+set swapped {}
+foreach {name slack} $budget_ports {
+  if {$slack < $budget_margin} {
+    continue
+  }
+  set net [[$block findBTerm $name] getNet]
+  set input [expr {[[$block findBTerm $name] getIoType] eq "INPUT"}]
+  # the cell after an input's port buffer, or the buffer driving an output
+  set inst NULL
+  if {$input} {
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^HB[234]xp67} [[[$load getInst] getMaster] getName]]} {
+          set inst [$load getInst]
+        }
+      }
+    }
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUFx2_} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    continue
+  }
+  regexp {^([A-Za-z0-9]+)_(.*)$} [[$inst getMaster] getName] -> base suffix
+  $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $base]_$suffix]
+  lappend swapped $inst
+}
+if {[llength $swapped]} {
+  global_route -start_incremental
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+}
+puts "eco: [llength $swapped] MAC port cells resized where hold at FF leaves $budget_margin ps"
 load_constraints func
 
 # a net that the repair's routing left with a ring of metal is routed again
