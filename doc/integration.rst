@@ -12,9 +12,10 @@ of release 1.0, with the ports, budgets and interface unchanged. Lane-r7 is
 the lane and top-r10 the assembled block built on the lane's views. Release
 1.2 changes both by ECO (lane-eco1 and top-eco1), as the next section
 describes, and the figures of lane-r7 and top-r10 below hold for it except
-where that section says otherwise. Release 2.0's layouts, lane-r9 and
-top-r17, serve two speed grades (Speed grade of 1,200 MHz); figures below
-that name earlier runs have not been measured again on them.
+where that section says otherwise. Main's layouts, lane-r10 and top-r18,
+serve two speed grades (Speed grade of 1,200 MHz) and carry the uplink
+readout queue that the section after next describes; figures below that
+name earlier runs have not been measured again on them.
 
 Changes in release 1.2
 ----------------------
@@ -37,6 +38,26 @@ no other cell moved or changed. Take the views of release 1.2 from
 views-lane-eco finish-top-eco views-top-eco``), or the hand-off set from
 ``build/handoff-eco1`` (``make handoff``). Release 1.1's views stay
 buildable from ``build/fhl_lane`` and ``build/fhl_top``.
+
+Uplink readouts on main
+-----------------------
+
+Every strobe asks for one readout, and the lane keeps each request, with its
+own ``UL_READ_DELAY``, and runs them in order. The analysis engine therefore
+sees one readout of 273 PRBs (546 beats) on ``iq_out`` for every strobe,
+where a strobe that came while a readout waited used to replace it. The
+exception is a backlog of more than eight readouts, which only readouts of
+symbols whose set never opened can build: the newest of those is then
+discarded, sends no beats, and counts in ``UL_ZERO_READOUT``. The strobe that
+restarts the timer now reads out the symbol that was in progress, where it
+used to send zeros. A set now holds its symbol until that symbol's readout
+has ended, so under long back-pressure the frames of later symbols are
+dropped and counted in ``UL_DROP_WINDOW`` instead of overwriting a symbol
+still waiting to be read (Interfaces of the lane array, Uplink).
+
+The lane keeps its outline, pins and pin order. Its timing views change with
+the queue's logic (785 cells at synthesis), and the top's strip and ECO
+cells differ from top-r17's.
 
 Placement
 ---------
