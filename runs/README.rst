@@ -299,3 +299,25 @@ Area is the standard-cell area in um2.
      - 0, not read
      - 39,253
      - 5,715
+   * - `lane-r10 <readout-queue.rst>`_
+     - ``fhl_lane``
+     - f64e1a9 (readout queue), fbd45f5 (flow)
+     - GDS, whole sign-off runs with the release bars at both grades
+     - +71.6 at 1.0 GHz, +4.6 at 0.833 ns
+     - 0
+     - +6.7
+     - 49 edges over the adjusted capacity, routed clean
+     - 0, 0
+     - 36,466
+     - 6,041
+   * - `top-r18 <readout-queue.rst>`_
+     - ``fhl_top``
+     - e6552e6
+     - GDS, project checks, sign-off record and whole runs
+     - +99.7 at 1.0 GHz, +15.7 at 0.833 ns
+     - 0
+     - +4.3 (sign-off), +9.2 (flow)
+     - 0
+     - 0, not read yet
+     - 41,437
+     - 5,925
