@@ -313,11 +313,11 @@ Area is the standard-cell area in um2.
    * - `top-r18 <readout-queue.rst>`_
      - ``fhl_top``
      - e6552e6
-     - GDS, project checks, sign-off record and whole runs
+     - GDS, project checks, sign-off record runs, whole runs to all but DRC and the checks after it
      - +99.7 at 1.0 GHz, +15.7 at 0.833 ns
      - 0
      - +4.3 (sign-off), +9.2 (flow)
      - 0
-     - 0, not read yet
+     - 0, not read (sign-off's DRC had not ended)
      - 41,437
      - 5,925

@@ -164,3 +164,17 @@ README, Mutant survivors). The top's record runs of the figure checks
 
 That item is the one of top-r17 (chain 2 begins on ``ctrl_clk`` registers),
 now reported at another register of the same chain head.
+
+The top's whole runs with the release bars (``make THREADS=3 -j2 signoff-top
+signoff-top-1200`` at commit 71012ac) passed 26 checks each, failed
+``constrained`` on the same item, and had DRC still running on 232 of its
+684 windows when they were last read, with ``levels``, ``goals``, ``faults``
+and ``record`` after it. Their static IR drop (``ir``, the tool's log)::
+
+    fhl_top       VDD  Worstcase IR drop: 9.90e-03 V  Percentage drop: 1.41 %
+    fhl_top       VSS  Worstcase IR drop: 1.10e-02 V  Percentage drop: 1.58 %
+    fhl_top_1200  VDD  Worstcase IR drop: 1.18e-02 V  Percentage drop: 1.69 %
+    fhl_top_1200  VSS  Worstcase IR drop: 1.32e-02 V  Percentage drop: 1.88 %
+
+Not run on these layouts: a clean rebuild by ``make signoff`` and ``make
+handoff``.
