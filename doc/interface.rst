@@ -801,13 +801,13 @@ readout is sent as zeros. The strobe that restarts the timer asks for the
 readout of the symbol that was in progress, so the PRBs committed to it are
 read out. Readouts run one at a time in the order of their strobes. A readout
 begins when ``UL_READ_DELAY`` cycles have passed since its strobe and the
-readout before it has ended. The delay is the value that the register holds
-in the cycle after the strobe is on ``sym_strobe``, so a write with
-``hub_req`` in the strobe's cycle applies to it. With a strobe on the lane's
-``sym_strobe`` in cycle t and that value d, the readout begins in cycle
-t + 2 + d, or in the cycle after the last beat of the readout before it has
-been transferred if that is later, and its first beat is offered on
-``iq_out`` 6 cycles after it begins.
+readout before it has ended. The delay is the value that the register holds in
+the cycle in which the strobe is on ``sym_strobe``, so a write with
+``hub_req`` in cycle h applies to the strobes from cycle h + 1 on. With a
+strobe on the lane's ``sym_strobe`` in cycle t and that value d, the readout
+begins in cycle t + 2 + d, or in the cycle after the last beat of the readout
+before it has been transferred if that is later, and its first beat is offered
+on ``iq_out`` 6 cycles after it begins.
 
 A readout sends PRBs 0 to 272 of its set in order on ``iq_out``, two beats
 each, with ``iq_out_last`` on the last beat. It takes 546 cycles with

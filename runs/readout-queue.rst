@@ -63,6 +63,16 @@ beat of the readout before it. Idle cycles inside a readout after
 each of four rates: at most 8 cycles after a low cycle at the lane's ports
 and 10 at the top's.
 
+The specification first said that the delay was the value held in the cycle
+after the strobe, so that a ``UL_READ_DELAY`` write with ``hub_req`` in the
+strobe's own cycle applied to that strobe. A probe at the lane's ports found
+otherwise: with ``hub_req`` in the strobe's cycle the readout took the old
+delay (14 of 14 cases), and with ``hub_req`` one to four cycles earlier it
+took the new one (47 of 47). The design follows the rule that the
+specification gives for ``LANE_CTRL`` (a write in cycle h applies to the
+strobes from cycle h + 1 on), so the specification was corrected to that rule
+and the design, model and tests were left as they are.
+
 Layouts
 -------
 
