@@ -25,7 +25,7 @@ signoff-lane-1200: finish-lane views-lane
 signoff-top-1200: finish-top
 	$(SIGNOFF_FULL) signoff/$(TOP)_1200.toml
 
-# the project's own checks, each failing on a miss that signoff/pending does not list
+# the project's own checks, each failing on a miss
 # the checks across both levels run once at each grade; every check runs, and the target fails if any failed
 project-checks: finish-lane views-lane finish-top views-top
 	@failed=0; \

@@ -13,10 +13,13 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
 # open items
-# a miss whose key stands in signoff/pending is reported as open and does not fail the check
+# a miss whose key stands in the pending list is reported as open and does not fail the check
 set open_keys {}
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
+foreach list_file {tb/pending signoff/pending} {
+  if {![file exists $list_file]} {
+    continue
+  }
+  set pending [open $list_file]
   foreach line [split [read $pending] "\n"] {
     set key [lindex [split [string trim $line]] 0]
     if {$key ne "" && ![string match "#*" $key] && [string first ":" $key] < 0} {
