@@ -204,7 +204,8 @@ puts "eco: [llength $end_pins] of [dict size $end_short] register ends under $en
 # the tree's hold cells on the MAC inputs and repair's BUFx2 at the MAC outputs took more than the top's share of
 # a lane's MAC budget (top-r18: -5.1 ps at 0.833 ns from mac_tx_ready[4], +7.4 ps at 1.0 GHz to mac_tx_last[0]
 # against the 10 ps asked), so a MAC port whose hold at FF here leaves 20 ps in both modes has its hold cell taken
-# one size down, or its output buffer one size up
+# one size down, or its output buffer one size up. An input's hold cell is looked for past any hold cell that this
+# stage put at its port.
 set budget_margin 20
 set budget_ports {}
 foreach mode {func shift} {
@@ -228,6 +229,12 @@ foreach {name slack} $budget_ports {
   # the cell after an input's port buffer, or the buffer driving an output
   set inst NULL
   if {$input} {
+    # past a hold cell at the port
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match mac_hold* [[$iterm getInst] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
     foreach iterm [$net getITerms] {
       set output [[$iterm getInst] findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
