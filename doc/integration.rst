@@ -12,7 +12,7 @@ of release 1.0, with the ports, budgets and interface unchanged. Lane-r7 is
 the lane and top-r10 the assembled block built on the lane's views. Release
 1.2 changes both by ECO (lane-eco1 and top-eco1), as the next section
 describes, and the figures of lane-r7 and top-r10 below hold for it except
-where that section says otherwise. Main's layouts, lane-r10 and top-r18,
+where that section says otherwise. Main's layouts, lane-r10 and top-r19,
 serve two speed grades (Speed grade of 1,200 MHz) and carry the uplink
 readout queue that the section after next describes; figures below that
 name earlier runs have not been measured again on them.
