@@ -40,7 +40,7 @@ fhl_top,bench_cycles,18392
 fhl_top,bench_dl_latency_cycles,6
 fhl_top,bench_dl_prb_per_kcycle,500
 fhl_top,bench_ul_prb_per_kcycle,546
-fhl_top,cell_area_um2,5925.38
+fhl_top,cell_area_um2,5925.31
 fhl_top,core_area_um2,322408
 fhl_top,die_area_um2,326874
 fhl_top,excepted_endpoints,574
@@ -58,7 +58,7 @@ fhl_top_1200,bench_cycles,20010
 fhl_top_1200,bench_dl_latency_cycles,6
 fhl_top_1200,bench_dl_prb_per_kcycle,500
 fhl_top_1200,bench_ul_prb_per_kcycle,544
-fhl_top_1200,cell_area_um2,5925.38
+fhl_top_1200,cell_area_um2,5925.31
 fhl_top_1200,core_area_um2,322408
 fhl_top_1200,die_area_um2,326874
 fhl_top_1200,excepted_endpoints,574
