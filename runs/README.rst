@@ -324,7 +324,7 @@ Area is the standard-cell area in um2.
    * - `top-r19 <top-r19.rst>`_
      - ``fhl_top``
      - 930e808 (top-r18's routed database, ECO stage again)
-     - GDS, project checks, hand-off set, whole sign-off runs with the release bars at both grades to their end
+     - GDS, project checks, hand-off set, whole sign-off runs with the release bars at both grades, clean rebuild
      - +99.7 at 1.0 GHz, +15.7 at 0.833 ns
      - 0
      - +4.3 (sign-off), +9.2 (flow)

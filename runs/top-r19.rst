@@ -117,5 +117,23 @@ both stay in the pending list. The 1,200 MHz configuration's mutants left
 caught), as its run on top-r18 had; the README gives the reason that no
 test at the ports can catch it.
 
-Not run on these layouts: a clean rebuild by ``make signoff``, and
-``.ci/run``.
+Clean rebuild
+-------------
+
+``make THREADS=8 signoff`` in a fresh clone of commit f76fa39, with an empty
+build folder, rebuilt both levels. The final databases of both levels equal
+those above byte for byte, and the GDS files differ only in their date
+fields. Its sign-off runs read the same figures at every level and grade
+(only the simulators' run times differ) and the same verdicts::
+
+    SIGNOFF PASS fhl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fhl_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL fhl_top (not signed off): 29 passed; failed: constrained; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL fhl_top_1200 (not signed off): 29 passed; failed: constrained; not applicable: frozen, antenna, rebuilt, faults
+
+The make stops at the top's failing verdict before the project's checks, so
+``make THREADS=8 project-checks`` was run after it in the clone. Every check
+passes, and both budget tables equal those above.
+
+Not run on these layouts: ``.ci/run``, and ``make handoff`` in the clean
+clone.
