@@ -135,5 +135,5 @@ The make stops at the top's failing verdict before the project's checks, so
 ``make THREADS=8 project-checks`` was run after it in the clone. Every check
 passes, and both budget tables equal those above.
 
-Not run on these layouts: ``.ci/run``, and ``make handoff`` in the clean
-clone.
+``.ci/run`` passes all fifteen steps in a fresh clone of commit 10085e2
+with an empty home folder. Not run: ``make handoff`` in the clean clone.
